@@ -1,0 +1,262 @@
+Nebo-MLSE design plan
+=====================
+
+Nebo-MLSE is the soft-output PAM4 sequence detector for one fifth of a 106.25 GBd
+optical lane. It sits between the lane's feed-forward equalizer and the inner
+soft-decision FEC decoder. Every cycle of the 1.181 GHz core clock it takes 18
+equalized 7-bit samples, whitens the noise with a two-tap filter, detects the
+symbols with a four-state max-log MAP detector over 48-symbol windows, and hands
+two 6-bit LLRs per symbol to the FEC decoder, a fixed number of cycles after each
+sample arrived.
+
+The detector follows the receiver of *MAP Demapper for Bandwidth-Limited Coherent
+Optics* (section on the noise-whitening filter and the trellis detector): a
+two-tap whitening filter captures nearly all of the gain, and pruning trellis
+states spoils the LLRs, so all four states are kept.
+
+This document is the specification. The ports, registers and handshakes are in
+:doc:`interface`, and the review findings against this plan are in
+:doc:`design_review`.
+
+Levels
+------
+
+The block has two levels.
+
+- ``nebo_mlse`` (the top) holds the input stage, the filter, the register port,
+  the configuration, the accepted-flag shift register and the output register.
+- ``mlse_tile`` is a hardened partition used six times. Each copy holds ``E``
+  window engines, where ``E`` is the sizing parameter ``ENGINES`` (4 in the
+  product).
+
+Each engine owns four ``fakeregfile_64x64`` two-port macros, so a tile has 16 and
+the block 96. The withdrawn 128x64 register file appears in no netlist, DEF or
+GDS, and the kit set-up step removes it from the macro list so that an instance
+fails the build.
+
+Slots, frames and windows
+-------------------------
+
+Slot ``p`` is lane ``p mod 18`` of cycle ``p div 18``. Cycles are counted from the
+first cycle after a core reset ends, whether or not they carry data. A cycle is
+*accepted* when ``in_valid`` is high, ``CTRL.enable`` is set and the core is not in
+reset. The 18 slots of a cycle that is not accepted are *empty*.
+
+Windows are fixed in slots, never in accepted beats, so the schedule does not
+depend on the input and every sample sees the same latency.
+
+- Window ``j`` covers slots ``48j`` to ``48j+47``.
+- Window ``j`` is processed by tile ``j mod 6``. Inside the tile it goes to engine
+  ``(j div 6) mod E``.
+- A frame is ``6E`` windows, that is ``16E`` cycles (64 cycles at ``E = 4``). Each
+  engine takes one window per frame and needs 64 cycles for it.
+- The windows of one tile always start at the same lane: 0, 12 or 6 for tile
+  index 0, 1 or 2 modulo 3.
+
+The top drives a frame marker that is high for cycle 0 of every frame.
+
+Input stage and whitening filter
+--------------------------------
+
+The input register captures ``in_valid`` and ``in_data`` every cycle. Lane ``l``
+of a cycle is ``in_data[7l+6:7l]``, a signed sample ``x``.
+
+The filter works on the stream of accepted samples. For every lane of an accepted
+cycle
+
+.. code-block:: text
+
+   y = sat7((64*x + c*x_prev + 32) >>> 6)
+
+where ``c`` is ``COEF`` (8 bits, signed, in units of 1/64), ``>>>`` is an
+arithmetic shift, and ``sat7`` clamps to -64..63. ``x_prev`` is the sample of the
+lane below in the same cycle, and for lane 0 it is lane 17 of the last accepted
+cycle, or 0 if there has been none since the core reset. Empty cycles leave the
+filter state alone.
+
+The whitened outer level must stay within 63, so the equalizer's outer level must
+not exceed ``63*64/(64+|c|)`` (63 at ``c = 0``, 42 at ``c = 32``, 21 at
+``c = -128``). Beyond that the filter saturates, exactly as the reference model
+does, and the outer symbols lose their separation.
+
+Capture and warm-up
+-------------------
+
+An engine reads its window as a stream of 64 *entries*, each a 7-bit filtered
+sample ``y`` with a valid bit. Entries 8 to 55 are the window's slots ``48j`` to
+``48j+47``, valid when their cycle was accepted. Entries 0 to 7 and 56 to 63 are
+the warm-ups, and they are taken from the accepted samples nearest the window:
+
+- Entries 0 to 7 hold the last eight accepted samples that precede slot ``48j``,
+  in stream order. If fewer than eight have been accepted since the core reset,
+  the ones there are fill the highest entries and the lower entries are empty.
+- Entries 56 to 63 hold the first eight accepted samples that follow slot
+  ``48j+47``, in stream order, taken only from cycles no more than 48 cycles after
+  the cycle that holds slot ``48j+47``. Entries that this leaves without a sample
+  are empty.
+
+Without gaps these are simply slots ``48j-8`` to ``48j-1`` and ``48j+48`` to
+``48j+55``. The rule keeps a full eight-symbol warm-up on both sides when an empty
+cycle falls beside a window edge, which happens about once in 2,700 cycles because
+the block can take 21.258 GBd and receives 21.25. The 48-cycle limit lets the
+engine start on schedule after a long gap.
+
+Branch metrics
+--------------
+
+For entry ``k`` with sample ``y``, and for every previous symbol ``a'`` and new
+symbol ``a`` (0 to 3), the branch metric is
+
+.. code-block:: text
+
+   gamma(a', a) = min(63, ((y - level[4a + a'])**2) >> 4)     valid entry
+   gamma(a', a) = 0 if a == a' else 63                        empty entry
+
+``level[4a + a']`` is the expected whitened sample for symbol ``a`` after ``a'``,
+7 bits signed, from the ``LEVEL`` registers. The metric is 6 bits unsigned. The
+shift of 4 is fixed. At the nominal scale (levels near -42, -14, 14 and 42, a
+spacing of 28) an error of half a spacing costs 12 and a full spacing 49, so the
+metric resolves the decision regions and saturates only for errors beyond one
+level spacing.
+
+An empty entry is a hold step. A metric vector never spans more than 63, so both
+recursions keep their metrics exactly across it.
+
+Recursions
+----------
+
+The trellis state is the last symbol. For one window, with ``alpha_0`` and
+``beta_64`` zero in all four states,
+
+.. code-block:: text
+
+   alpha_{k+1}(a)  = min over a' of  alpha_k(a') + gamma_k(a', a)      k = 0..63
+   beta_k(a')      = min over a  of  gamma_k(a', a) + beta_{k+1}(a)    k = 63..8
+
+The hardware keeps ``alpha`` and ``beta`` as 8-bit numbers modulo 256 and compares
+them by the sign of their 8-bit difference. This is exact because the four metrics
+of a state vector never span more than 63 and the candidates of one compare never
+span more than 126. The reference model uses plain integers.
+
+LLRs
+----
+
+Symbols map to Gray bits ``b1 b0`` as follows.
+
+=====  ==========  ====  ====
+``a``  Level       b1    b0
+=====  ==========  ====  ====
+0      lowest      0     0
+1                  0     1
+2                  1     1
+3      highest     1     0
+=====  ==========  ====  ====
+
+For entry ``k`` (8 to 55) let ``S(a) = alpha_{k+1}(a) + beta_{k+1}(a)``, the metric
+of the best path through symbol ``a`` at ``k``. For each bit
+
+.. code-block:: text
+
+   D   = min of S(a) over a with bit 1  -  min of S(a) over a with bit 0
+   LLR = clamp(D, -31, 31)
+
+so a positive LLR favours 0. ``D`` lies within -126..126. LLRs are 6 bits, two's
+complement. Lane ``l`` of ``out_llr`` carries ``LLR(b1)`` in bits ``12l+11:12l+6``
+and ``LLR(b0)`` in bits ``12l+5:12l``.
+
+Engine
+------
+
+Each engine handles one entry per cycle.
+
+================  =======================================================================
+Unit              Function
+================  =======================================================================
+Capture buffer    64 entries of sample and valid bit, written from the sample chain
+Branch metrics    two stages: subtract and square, then shift and saturate
+Forward unit      one ``alpha`` step per cycle, pairwise compares in parallel, one-hot select
+Window memory     two pairs of 64x64 macros, one pair per window
+Backward unit     one ``beta`` step per cycle from the memory's read stage
+LLR unit          the four sums, the two minima per bit, difference and clamp
+Reversal buffer   48 LLR pairs, written in reverse order, read in stream order
+================  =======================================================================
+
+A memory word holds one entry. Bits 95:0 hold the 16 branch metrics
+(``gamma(a', a)`` in bits ``6(4a+a')+5 : 6(4a+a')``) and bits 127:96 the four
+``alpha_{k+1}`` (state ``a`` in bits ``96+8a+7 : 96+8a``). Words 0 to 47 are
+entries 8 to 55, and words 48 to 55 the trailing warm-up, entries 56 to 63, which
+need metrics only. Words 56 to 63 are not used. Macro 0 of a pair holds bits 63:0
+and macro 1 bits 127:64. The window's parity for its engine selects the pair that
+the forward unit writes, and the backward unit reads the other one. A read stage
+registers each 64-bit half after its bank multiplexer.
+
+The recursion loops, an add followed by a four-way compare and select, have to
+close in one cycle. Nothing else sits in them. The capture read, the branch
+metrics, the bank multiplexer and the LLR arithmetic are pipelined outside the
+loops.
+
+Engine count
+------------
+
+A frame of ``6E`` windows lasts ``16E`` cycles and an engine needs 64 cycles per
+window. With ``E = 2`` or 3 the next window's capture overwrites the buffer before
+the engine has read it, whatever the valid pattern, so the RTL accepts ``E = 4``
+and 5 and stops elaboration for smaller values. Four engines give 18 symbols per
+cycle with every engine busy.
+
+Latency
+-------
+
+A sample offered at ``in_data`` in cycle ``t`` leaves at ``out_llr`` in cycle
+``t + L``. ``L`` is one constant for every lane and window, set by the RTL to the
+smallest value that holds for every tile, and it reads back from ``LATENCY``. The
+specification's limit is 160 cycles.
+
+The first slot of a window binds, because its LLRs come out only after the last
+backward step. Slots entering tile ``k`` pass ``k`` sample-chain registers and
+leave through ``5-k`` LLR-chain registers, so the tile index drops out.
+
+Configuration
+-------------
+
+The registers live in the core clock domain. The datapath uses a copy of ``COEF``
+and the levels, which follows the registers in every cycle in which
+``STATUS.idle`` is set and is frozen otherwise. A write while enabled therefore
+reads back at once but takes effect only after the next disable has drained the
+pipeline. The levels reach the tiles over the same chain as the samples.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` each pass a two-flop synchronizer of their own clock
+and then act synchronously. ASAP7 scan flops have no asynchronous reset, so no
+flop has one, and both clocks must run during reset. Let edge ``A`` be the first
+rising edge at which the pin is low and ``B`` the first rising edge after that at
+which it is high.
+
+- The domain is in reset for the edges ``A+2`` to ``B+1``. Registers cleared by
+  reset take their reset values at each of these edges.
+- The shortest reset is a low pin at one edge (``B = A+1``), which gives one edge
+  of reset.
+
+A core reset clears the datapath and the configuration. A register-port reset
+clears only the ``reg_clk`` half of the register port. The cases where a reset
+meets traffic or a handshake are specified in :doc:`interface`.
+
+Clocks, modes and scan
+----------------------
+
+=========  =========  =========  =======
+Clock      Port       Period     Mode
+=========  =========  =========  =======
+clk        clk        0.847 ns   func
+reg_clk    reg_clk    20 ns      func
+both       both       10 ns      shift
+=========  =========  =========  =======
+
+``clk`` and ``reg_clk`` are asynchronous. The modes are ``func`` (``scan_en`` low)
+and ``shift`` (``scan_en`` high). Every flop is a scan flop. Clock gates with their
+test enable on ``scan_en`` gate the capture and reversal buffers and the
+configuration registers. Each tile has 16 chains from its west edge to its east
+edge. Top chain ``i`` (0 to 15) runs through the top's west flops, tiles 0 to 5 and
+the top's east flops to ``scan_out[i]``, and chain 16 holds the ``reg_clk`` flops.
