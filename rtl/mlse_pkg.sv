@@ -19,6 +19,6 @@ package mlse_pkg;
   localparam int LEVEL_BUS  = LEVELS * SAMPLE_BITS;
 
   // Cycles from a chain word leaving a tile's sample register to its LLRs leaving the tile's LLR register
-  localparam int TILE_LATENCY = 0;
+  localparam int TILE_LATENCY = 130;
 
 endpackage

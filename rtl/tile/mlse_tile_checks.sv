@@ -1,0 +1,135 @@
+// Buffer hazards and schedule checks of one engine, bound into every engine instance.
+module mlse_tile_checks
+  import mlse_pkg::*;
+(
+  input logic        clk,
+  input logic        reset,
+  input logic        start,
+  input logic [2:0]  start_lane,
+  input logic [63:0] capture_write,
+  input logic [63:0] capture_fill,
+  input logic        capture_read,
+  input logic [5:0]  capture_index,
+  input logic        memory_write,
+  input logic        memory_write_pair,
+  input logic        memory_read,
+  input logic        memory_read_pair,
+  input logic        reversal_write,
+  input logic [5:0]  reversal_index,
+  input logic [3:0]  emit_row
+);
+
+  localparam int StartLane [3] = '{0, 12, 6};
+
+  // WINDOW MEMORY
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(memory_write && memory_read && memory_write_pair == memory_read_pair))
+        else $error("window memory pair %0d read and written in one cycle", memory_read_pair);
+    end
+  end
+
+  // CAPTURE BUFFER
+  // An entry is unread from its burst write until the engine reads it. A fill may only
+  // replace an empty trailing entry that is still unread.
+  logic [ENTRIES-1:0] unread;
+  logic [ENTRIES-1:0] read_now;
+
+  assign read_now = capture_read ? ENTRIES'(1) << capture_index : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      unread <= '0;
+    end else begin
+      unread <= (unread & ~read_now) | capture_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((capture_write & unread & ~read_now) == '0)
+        else $error("capture entries %h overwritten before they were read", capture_write & unread & ~read_now);
+      assert ((capture_fill & ~(unread & ~read_now)) == '0)
+        else $error("trailing fill %h after the entries were read", capture_fill);
+      assert (!capture_read || unread[capture_index])
+        else $error("capture entry %0d read without a capture", capture_index);
+    end
+  end
+
+  // REVERSAL BUFFER
+  // An entry is pending from its write until its row is emitted.
+  logic [WINDOW-1:0] pending;
+  logic [WINDOW-1:0] written;
+  logic [WINDOW-1:0] emitted;
+
+  assign written = reversal_write ? WINDOW'(1) << reversal_index : '0;
+
+  always_comb begin
+    emitted = '0;
+    for (int i = 0; i < WINDOW; i++) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int q = 0; q < 4; q++) begin
+          if (start_lane[c] && emit_row[q] && i + StartLane[c] >= LANES * q && i + StartLane[c] < LANES * (q + 1)) begin
+            emitted[i] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+    end else begin
+      pending <= (pending & ~emitted) | written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((written & pending & ~emitted) == '0)
+        else $error("reversal entry %0d overwritten before it was emitted", reversal_index);
+      assert ((emitted & ~pending) == '0)
+        else $error("reversal entries %h emitted without a write", emitted & ~pending);
+    end
+  end
+
+  // LATENCY
+  // The first row of a window leaves the engine TILE_LATENCY - 1 cycles after its first
+  // body cycle was on the sample chain, and one register later it is on the LLR chain.
+  logic [TILE_LATENCY-2:0] start_history;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_history <= '0;
+    end else begin
+      start_history <= {start_history[TILE_LATENCY-3:0], start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (emit_row[0] == start_history[TILE_LATENCY-2])
+        else $error("first row emitted %s the tile latency", emit_row[0] ? "off" : "missing at");
+    end
+  end
+
+endmodule
+
+bind mlse_engine mlse_tile_checks u_checks (
+  .clk               (clk),
+  .reset             (reset),
+  .start             (start),
+  .start_lane        (start_lane),
+  .capture_write     (u_capture.burst_write),
+  .capture_fill      (u_capture.fill_entry),
+  .capture_read      (capture_read),
+  .capture_index     (capture_index),
+  .memory_write      (memory_write),
+  .memory_write_pair (memory_write_pair),
+  .memory_read       (memory_read),
+  .memory_read_pair  (memory_read_pair),
+  .reversal_write    (reversal_write),
+  .reversal_index    (reversal_index),
+  .emit_row          (emit_row)
+);

@@ -1,0 +1,69 @@
+// Window memory of one engine: two pairs of 64x64 macros and the registered read stage.
+module mlse_window_memory (
+  input  logic         clk,
+  input  logic         write_enable,
+  input  logic         write_pair,
+  input  logic [5:0]   write_address,
+  input  logic [127:0] write_word,
+  input  logic         read_enable,
+  input  logic         read_pair,
+  input  logic [5:0]   read_address,
+  input  logic         read_stage_pair,  // pair whose data is at the macro outputs
+  output logic [127:0] read_word
+);
+
+  logic [63:0] bank0_low_data;
+  logic [63:0] bank0_high_data;
+  logic [63:0] bank1_low_data;
+  logic [63:0] bank1_high_data;
+
+  // PAIR 0
+  mlse_sram_64x64 u_bank0_low (
+    .clk           (clk),
+    .write_enable  (write_enable & ~write_pair),
+    .write_address (write_address),
+    .write_data    (write_word[63:0]),
+    .read_enable   (read_enable & ~read_pair),
+    .read_address  (read_address),
+    .read_data     (bank0_low_data)
+  );
+
+  mlse_sram_64x64 u_bank0_high (
+    .clk           (clk),
+    .write_enable  (write_enable & ~write_pair),
+    .write_address (write_address),
+    .write_data    (write_word[127:64]),
+    .read_enable   (read_enable & ~read_pair),
+    .read_address  (read_address),
+    .read_data     (bank0_high_data)
+  );
+
+  // PAIR 1
+  mlse_sram_64x64 u_bank1_low (
+    .clk           (clk),
+    .write_enable  (write_enable & write_pair),
+    .write_address (write_address),
+    .write_data    (write_word[63:0]),
+    .read_enable   (read_enable & read_pair),
+    .read_address  (read_address),
+    .read_data     (bank1_low_data)
+  );
+
+  mlse_sram_64x64 u_bank1_high (
+    .clk           (clk),
+    .write_enable  (write_enable & write_pair),
+    .write_address (write_address),
+    .write_data    (write_word[127:64]),
+    .read_enable   (read_enable & read_pair),
+    .read_address  (read_address),
+    .read_data     (bank1_high_data)
+  );
+
+  // READ STAGE
+  // Each half is selected and registered beside its own pair of macros.
+  always_ff @(posedge clk) begin
+    read_word[63:0]   <= read_stage_pair ? bank1_low_data : bank0_low_data;
+    read_word[127:64] <= read_stage_pair ? bank1_high_data : bank0_high_data;
+  end
+
+endmodule
