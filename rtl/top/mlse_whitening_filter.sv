@@ -15,21 +15,25 @@ module mlse_whitening_filter
   output logic [SAMPLE_BUS-1:0] y_data
 );
 
-  localparam int PRODUCT_BITS = 15;
-  localparam int ROUND_BIT    = 5;
-  localparam int SUM_BITS     = 10;
+  // The tap product is split on the previous sample's bits 2:0 and 6:3, so the
+  // final carry chain moves into stage 2 beside the rounding and saturation.
+  localparam int LOW_BITS  = 11;   // c times bits 2:0
+  localparam int HIGH_BITS = 12;   // c times bits 6:3
+  localparam int SUM_BITS  = 12;   // the sum in units of 8
 
-  logic signed [SAMPLE_BITS-1:0]  history;     // lane 17 of the last accepted cycle
-  logic signed [SAMPLE_BITS-1:0]  x        [LANES];
-  logic signed [SAMPLE_BITS-1:0]  x_prev   [LANES];
+  logic signed [SAMPLE_BITS-1:0] history;     // lane 17 of the last accepted cycle
+  logic signed [SAMPLE_BITS-1:0] x          [LANES];
+  logic signed [SAMPLE_BITS-1:0] x_prev     [LANES];
   // verilator lint_off UNUSEDSIGNAL
-  logic signed [PRODUCT_BITS-1:0] product  [LANES];
+  logic signed [LOW_BITS-1:0]    product_low[LANES];
   // verilator lint_on UNUSEDSIGNAL
-  logic signed [SAMPLE_BITS-1:0]  x_q      [LANES];
-  logic [PRODUCT_BITS-1:ROUND_BIT] product_q[LANES];
-  logic                           valid_q;
-  logic                           frame_q;
-  logic                           reset_q;
+  logic signed [HIGH_BITS-1:0]   product_high[LANES];
+  logic signed [SAMPLE_BITS-1:0] x_q        [LANES];
+  logic signed [LOW_BITS-4:0]    low_q      [LANES];
+  logic signed [HIGH_BITS-1:0]   high_q     [LANES];
+  logic                          valid_q;
+  logic                          frame_q;
+  logic                          reset_q;
 
   // HISTORY
   always_ff @(posedge clk) begin
@@ -40,7 +44,7 @@ module mlse_whitening_filter
     end
   end
 
-  // STAGE 1: TAP PRODUCT
+  // STAGE 1: PARTIAL PRODUCTS
   for (genvar lane = 0; lane < LANES; lane++) begin : g_product
     assign x[lane] = x_data[lane*SAMPLE_BITS +: SAMPLE_BITS];
 
@@ -50,11 +54,15 @@ module mlse_whitening_filter
       assign x_prev[lane] = x[lane-1];
     end
 
-    assign product[lane] = $signed(coef) * x_prev[lane];
+    assign product_low[lane]  = $signed(coef) * $signed({1'b0, x_prev[lane][2:0]});
+    assign product_high[lane] = $signed(coef) * $signed(x_prev[lane][6:3]);
 
+    // Bits 2:0 of the low product sit below every other term and can never
+    // carry into bit 6, so they are dropped.
     always_ff @(posedge clk) begin
-      x_q[lane]       <= x[lane];
-      product_q[lane] <= product[lane][PRODUCT_BITS-1:ROUND_BIT];
+      x_q[lane]    <= x[lane];
+      low_q[lane]  <= product_low[lane][LOW_BITS-1:3];
+      high_q[lane] <= product_high[lane];
     end
   end
 
@@ -64,17 +72,16 @@ module mlse_whitening_filter
     reset_q <= reset_in;
   end
 
-  // STAGE 2: ROUND, SHIFT AND SATURATE
-  // (64x + c*x_prev + 32) >>> 6 equals x + (product >>> 6) + product[5], so the
-  // product's low five bits are never registered.
+  // STAGE 2: SUM, SHIFT AND SATURATE
+  // In units of 8, 64x + 32 is x with 3'b100 appended, and the result is the sum >>> 3.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_output
     logic signed [SUM_BITS-1:0] sum;
     logic                       in_range;
     logic [SAMPLE_BITS-1:0]     y;
 
-    assign sum      = SUM_BITS'(x_q[lane]) + SUM_BITS'($signed(product_q[lane][PRODUCT_BITS-1:ROUND_BIT+1])) + SUM_BITS'(product_q[lane][ROUND_BIT]);
-    assign in_range = (sum[SUM_BITS-1:SAMPLE_BITS-1] == '0) | (sum[SUM_BITS-1:SAMPLE_BITS-1] == '1);
-    assign y        = in_range ? sum[SAMPLE_BITS-1:0] : {sum[SUM_BITS-1], {(SAMPLE_BITS-1){~sum[SUM_BITS-1]}}};
+    assign sum      = SUM_BITS'($signed({x_q[lane], 3'b100})) + high_q[lane] + SUM_BITS'(low_q[lane]);
+    assign in_range = (sum[SUM_BITS-1:SAMPLE_BITS+2] == '0) | (sum[SUM_BITS-1:SAMPLE_BITS+2] == '1);
+    assign y        = in_range ? sum[SAMPLE_BITS+2:3] : {sum[SUM_BITS-1], {(SAMPLE_BITS-1){~sum[SUM_BITS-1]}}};
 
     always_ff @(posedge clk) begin
       y_data[lane*SAMPLE_BITS +: SAMPLE_BITS] <= y;
