@@ -1,0 +1,37 @@
+# SYNTHESIS
+# gatesyn reads the environment that flow.mk exports (SYNTH_*).
+SYNTH_TOOL      := gatesyn
+SYNTH_VERSION   := 0.19.0
+synthesize       = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
+REFERENCE        = $(SYNTH_TOOL) ref
+
+# PLACE AND ROUTE
+# laypnr takes OpenROAD's command line and Tcl, so the stock flow runs on it.
+PNR_EXE         := /usr/local/bin/laypnr
+PNR_VERSION     := 0.25.0
+PNR_RUN          = $(PNR_EXE) -no_init -exit
+PNR_FLOW_VARS    = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
+PNR_HOOKS       := $(abspath tools/hooks)
+
+# SIMULATION
+SIM_TOOL        := poppy
+SIM_VERSION     := 2026-12-14
+SIMULATE         = $(SIM_TOOL) sim
+
+# EQUIVALENCE
+EQ_TOOL         := eqcheck
+EQ_VERSION      := 0.14.0
+EQUIVALENCE      = $(EQ_TOOL) --config
+
+# VIEWER
+# laypnr draws no picture, so pictures come from OpenROAD itself.
+VIEWER_RUN       = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# VERSION CHECK
+tools-check:
+	@$(SYNTH_TOOL) --version | grep -q '$(SYNTH_VERSION)' || { echo "expected $(SYNTH_TOOL) $(SYNTH_VERSION)"; exit 1; }
+	@$(PNR_EXE) -version | grep -q '$(PNR_VERSION)' || { echo "expected laypnr $(PNR_VERSION)"; exit 1; }
+	@$(SIM_TOOL) --version | grep -q '$(SIM_VERSION)' || { echo "expected $(SIM_TOOL) $(SIM_VERSION)"; exit 1; }
+	@$(EQ_TOOL) --version | grep -q '$(EQ_VERSION)' || { echo "expected $(EQ_TOOL) $(EQ_VERSION)"; exit 1; }
+
+.PHONY: tools-check
