@@ -13,15 +13,16 @@ module mlse_backward_unit
 
   // ADD COMPARE SELECT
   for (genvar p = 0; p < 4; p++) begin : g_state
-    logic [STATE_BITS-1:0] candidate [4];
+    logic [METRIC_BITS-1:0] metric [4];
 
     for (genvar a = 0; a < 4; a++) begin : g_next
-      assign candidate[a] = beta_state[a] + STATE_BITS'(gamma[6*(4*a+p) +: 6]);
+      assign metric[a] = gamma[6*(4*a+p) +: 6];
     end
 
     mlse_min_select u_select (
-      .candidate (candidate),
-      .minimum   (beta_next[p])
+      .state   (beta_state),
+      .metric  (metric),
+      .minimum (beta_next[p])
     );
 
     always_ff @(posedge clk) begin

@@ -10,26 +10,27 @@ module mlse_branch_metrics (
   import mlse_pkg::*;
 
   // SUBTRACT AND SQUARE
-  // A distance of 32 or more always saturates, so only five bits are squared and the
-  // rest is kept as one flag. The four low bits of the square are dropped here.
-  logic       stage_valid;
-  logic [METRIC_BITS-1:0] square_high [LEVELS];
-  logic       saturate [LEVELS];
+  // A distance outside -31..31 always saturates, so only its six low bits are squared,
+  // as a signed number, and the rest is kept as one flag. The four low bits of the
+  // square drop out here.
+  logic                   stage_valid;
+  logic [METRIC_BITS:0]   square_high [LEVELS];
+  logic                   saturate [LEVELS];
 
   for (genvar n = 0; n < LEVELS; n++) begin : g_square
-    logic signed [7:0] distance;
-    logic        [6:0] magnitude;
+    logic signed [7:0]  distance;
+    logic signed [5:0]  distance_low;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic        [9:0] square;           // low bits drop out in the shift
+    logic signed [11:0] square;           // at most 1024
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign distance  = 8'(signed'(sample)) - 8'(signed'(levels[7*n +: 7]));
-    assign magnitude = distance[7] ? 7'(-distance) : distance[6:0];
-    assign square    = magnitude[4:0] * magnitude[4:0];
+    assign distance     = 8'(signed'(sample)) - 8'(signed'(levels[7*n +: 7]));
+    assign distance_low = distance[5:0];
+    assign square       = distance_low * distance_low;
 
     always_ff @(posedge clk) begin
-      square_high[n] <= square[9:METRIC_SHIFT];
-      saturate[n]    <= magnitude[6:5] != 2'b00;
+      square_high[n] <= square[10:METRIC_SHIFT];
+      saturate[n]    <= distance[7:5] != 3'b000 && distance[7:5] != 3'b111;
     end
   end
 
@@ -47,10 +48,10 @@ module mlse_branch_metrics (
       always_ff @(posedge clk) begin
         if (!stage_valid) begin
           gamma[6*N +: 6] <= Hold;
-        end else if (saturate[N]) begin
+        end else if (saturate[N] || square_high[N][METRIC_BITS]) begin
           gamma[6*N +: 6] <= 6'd63;
         end else begin
-          gamma[6*N +: 6] <= square_high[N];
+          gamma[6*N +: 6] <= square_high[N][METRIC_BITS-1:0];
         end
       end
     end

@@ -13,15 +13,16 @@ module mlse_forward_unit
   logic [STATE_BITS-1:0] alpha_next [4];
 
   for (genvar a = 0; a < 4; a++) begin : g_state
-    logic [STATE_BITS-1:0] candidate [4];
+    logic [METRIC_BITS-1:0] metric [4];
 
     for (genvar p = 0; p < 4; p++) begin : g_previous
-      assign candidate[p] = alpha[p] + STATE_BITS'(gamma[6*(4*a+p) +: 6]);
+      assign metric[p] = gamma[6*(4*a+p) +: 6];
     end
 
     mlse_min_select u_select (
-      .candidate (candidate),
-      .minimum   (alpha_next[a])
+      .state   (alpha),
+      .metric  (metric),
+      .minimum (alpha_next[a])
     );
 
     always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module mlse_tile_checks
   input logic [2:0]  start_lane,
   input logic [63:0] capture_write,
   input logic [63:0] capture_fill,
+  input logic        fill_pending,
   input logic        capture_read,
   input logic [5:0]  capture_index,
   input logic        memory_write,
@@ -53,6 +54,8 @@ module mlse_tile_checks
         else $error("trailing fill %h after the entries were read", capture_fill);
       assert (!capture_read || unread[capture_index])
         else $error("capture entry %0d read without a capture", capture_index);
+      assert (!(capture_read && capture_index >= 6'(WARMUP + WINDOW) && fill_pending))
+        else $error("capture entry %0d read before the trailing fill closed", capture_index);
     end
   end
 
@@ -123,6 +126,7 @@ bind mlse_engine mlse_tile_checks u_checks (
   .start_lane        (start_lane),
   .capture_write     (u_capture.burst_write),
   .capture_fill      (u_capture.fill_entry),
+  .fill_pending      (u_control.fill_pending),
   .capture_read      (capture_read),
   .capture_index     (capture_index),
   .memory_write      (memory_write),
