@@ -11,25 +11,35 @@ module mlse_branch_metrics (
 
   // SUBTRACT AND SQUARE
   // A distance outside -31..31 always saturates, so only its six low bits are squared,
-  // as a signed number, and the rest is kept as one flag. The four low bits of the
-  // square drop out here.
-  logic                   stage_valid;
-  logic [METRIC_BITS:0]   square_high [LEVELS];
-  logic                   saturate [LEVELS];
+  // as a signed number, and the rest is kept as one flag. The square comes from a table
+  // of the shifted values, which maps to shallower logic than a multiplier.
+  localparam int SquareBits = METRIC_BITS + 1;
+
+  typedef logic [SquareBits-1:0] square_table_t [64];
+
+  function automatic square_table_t square_table();
+    square_table_t table_value;
+    for (int d = 0; d < 64; d++) begin
+      int value;
+      value = (d < 32) ? d : d - 64;
+      table_value[d] = SquareBits'((value * value) >> METRIC_SHIFT);
+    end
+    return table_value;
+  endfunction
+
+  localparam square_table_t SquareTable = square_table();
+
+  logic                  stage_valid;
+  logic [SquareBits-1:0] square_high [LEVELS];  // (d*d) >> 4, at most 64
+  logic                  saturate [LEVELS];
 
   for (genvar n = 0; n < LEVELS; n++) begin : g_square
-    logic signed [7:0]  distance;
-    logic signed [5:0]  distance_low;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [11:0] square;           // at most 1024
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0] distance;
 
-    assign distance     = 8'(signed'(sample)) - 8'(signed'(levels[7*n +: 7]));
-    assign distance_low = distance[5:0];
-    assign square       = distance_low * distance_low;
+    assign distance = 8'(signed'(sample)) - 8'(signed'(levels[7*n +: 7]));
 
     always_ff @(posedge clk) begin
-      square_high[n] <= square[10:METRIC_SHIFT];
+      square_high[n] <= SquareTable[distance[5:0]];
       saturate[n]    <= distance[7:5] != 3'b000 && distance[7:5] != 3'b111;
     end
   end
@@ -48,7 +58,7 @@ module mlse_branch_metrics (
       always_ff @(posedge clk) begin
         if (!stage_valid) begin
           gamma[6*N +: 6] <= Hold;
-        end else if (saturate[N] || square_high[N][METRIC_BITS]) begin
+        end else if (saturate[N] || square_high[N][SquareBits-1]) begin
           gamma[6*N +: 6] <= 6'd63;
         end else begin
           gamma[6*N +: 6] <= square_high[N][METRIC_BITS-1:0];

@@ -30,7 +30,6 @@ module mlse_engine
   logic       memory_read;
   logic       memory_read_pair;
   logic [5:0] memory_read_address;
-  logic       read_stage_pair;
   logic       beta_clear;
   logic       reversal_write;
   logic [5:0] reversal_index;
@@ -56,7 +55,6 @@ module mlse_engine
     .memory_read          (memory_read),
     .memory_read_pair     (memory_read_pair),
     .memory_read_address  (memory_read_address),
-    .read_stage_pair      (read_stage_pair),
     .beta_clear           (beta_clear),
     .reversal_write       (reversal_write),
     .reversal_index       (reversal_index),
@@ -115,7 +113,6 @@ module mlse_engine
     .read_enable     (memory_read),
     .read_pair       (memory_read_pair),
     .read_address    (memory_read_address),
-    .read_stage_pair (read_stage_pair),
     .read_word       (backward_word)
   );
 

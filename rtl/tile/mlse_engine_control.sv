@@ -23,7 +23,6 @@ module mlse_engine_control (
   output logic       memory_read,
   output logic       memory_read_pair,
   output logic [5:0] memory_read_address,
-  output logic       read_stage_pair,
   output logic       beta_clear,
 
   output logic       reversal_write,
@@ -165,7 +164,6 @@ module mlse_engine_control (
     backward_address[2] <= backward_address[1];
     backward_address[3] <= backward_address[2];
     backward_address[4] <= backward_address[3];
-    read_stage_pair     <= memory_read_pair;
   end
 
   assign beta_clear     = backward_valid[1] & (backward_address[1] == 6'(WINDOW + WARMUP - 1));

@@ -8,7 +8,6 @@ module mlse_window_memory (
   input  logic         read_enable,
   input  logic         read_pair,
   input  logic [5:0]   read_address,
-  input  logic         read_stage_pair,  // pair whose data is at the macro outputs
   output logic [127:0] read_word
 );
 
@@ -60,10 +59,19 @@ module mlse_window_memory (
   );
 
   // READ STAGE
-  // Each half is selected and registered beside its own pair of macros.
+  // Each half keeps its own copy of the bank select, because the two halves sit in
+  // different channels beside their own pair of macros.
+  logic low_pair;
+  logic high_pair;
+
   always_ff @(posedge clk) begin
-    read_word[63:0]   <= read_stage_pair ? bank1_low_data : bank0_low_data;
-    read_word[127:64] <= read_stage_pair ? bank1_high_data : bank0_high_data;
+    low_pair  <= read_pair;
+    high_pair <= read_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    read_word[63:0]   <= low_pair ? bank1_low_data : bank0_low_data;
+    read_word[127:64] <= high_pair ? bank1_high_data : bank0_high_data;
   end
 
 endmodule
