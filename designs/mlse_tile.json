@@ -1,0 +1,77 @@
+{
+  "top": "mlse_tile",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/lib/mlse_clock_gate.sv",
+    "rtl/lib/mlse_sram_64x64.sv",
+    "rtl/lib/mlse_sync.sv",
+    "rtl/tile/mlse_backward_unit.sv",
+    "rtl/tile/mlse_branch_metrics.sv",
+    "rtl/tile/mlse_capture_buffer.sv",
+    "rtl/tile/mlse_engine.sv",
+    "rtl/tile/mlse_engine_control.sv",
+    "rtl/tile/mlse_forward_unit.sv",
+    "rtl/tile/mlse_llr_unit.sv",
+    "rtl/tile/mlse_min_select.sv",
+    "rtl/tile/mlse_reversal_buffer.sv",
+    "rtl/tile/mlse_tile.sv",
+    "rtl/tile/mlse_window_memory.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.847,
+      "target_ns": 0.847
+    }
+  ],
+  "reset": {
+    "port": "reset_in",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "nebo_mlse_tb",
+    "files": [
+      "rtl/top/mlse_accept_delay.sv",
+      "rtl/top/mlse_chain_launch.sv",
+      "rtl/top/mlse_config.sv",
+      "rtl/top/mlse_frame_counter.sv",
+      "rtl/top/mlse_input_stage.sv",
+      "rtl/top/mlse_output_stage.sv",
+      "rtl/top/mlse_reg_port_bus.sv",
+      "rtl/top/mlse_reg_port_core.sv",
+      "rtl/top/mlse_reset_sync.sv",
+      "rtl/top/mlse_whitening_filter.sv",
+      "rtl/nebo_mlse.sv",
+      "tb/nebo_mlse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mlse_tile/config.mk",
+    "sdc": [
+      "constraints/mlse_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

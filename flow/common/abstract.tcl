@@ -1,0 +1,15 @@
+# One corner a session: with several corners loaded the fast view would take
+# the slow clock-to-output.
+foreach lib $::env(TIMING_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DB_FILE)
+read_sdc $::env(SDC_FILE)
+source $::env(KIT_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

@@ -1,0 +1,176 @@
+# Layout flow of both levels. Each stage leaves a stamp named by the hash of
+# its inputs, so a stage is redone when their content changes and never for a
+# date alone.
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+PYTHON    ?= python3
+
+KIT_DIR   := $(abspath build/kit/asap7)
+KIT_LIB   := $(KIT_DIR)/lib/NLDM
+KIT_LEF   := $(KIT_DIR)/lef
+
+# CONTENT STAMPS
+hash_of = $(shell { echo '$(sort $(1))'; cat $(sort $(1)) 2>/dev/null; } | sha256sum | cut -c1-16)
+design_files = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("$(1)")); print(" ".join(d["files"]))')
+
+# KIT
+KIT_STAMP := build/kit/stamp.$(call hash_of,flow/kit/setup_platform.sh)
+
+kit: $(KIT_STAMP)
+
+$(KIT_STAMP):
+	rm -f build/kit/stamp.*
+	flow/kit/setup_platform.sh build/kit/asap7
+	touch $@
+
+# LIBRARIES
+SS_CELL_LIBS := $(addprefix $(KIT_LIB)/,asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+	asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib)
+corner_libs   = $(addprefix $(KIT_LIB)/,asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
+	asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz asap7sc7p5t_OA_LVT_$(1)_nldm_211120.lib.gz \
+	asap7sc7p5t_SIMPLE_LVT_$(1)_nldm_211120.lib.gz asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib)
+MACRO_LIB    := $(KIT_LIB)/fakeregfile_64x64.lib
+TECH_LEF     := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+MACRO_LEF    := $(KIT_LEF)/fakeregfile_64x64.lef
+
+# Cells without a scan twin or kept out of the rows, as well as the platform's own list.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" \
+	SYNTH_CELL_LIBS="$(SS_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIB) $(5)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS) $(MACRO_LEF)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(6)" SYNTH_THREADS=$(THREADS)
+
+# ORFS STAGES
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath build/$(1)/orfs) PLATFORM_DIR=$(KIT_DIR) \
+	NUM_CORES=$(THREADS) $(PNR_FLOW_VARS) PNR_HOOKS=$(PNR_HOOKS) BUILD_DIR=$(abspath build/$(1))
+
+write_def = DB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) flow/common/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# TILE
+TILE_DIR      := build/mlse_tile
+TILE_RESULTS  := $(TILE_DIR)/orfs/results/asap7/mlse_tile/base
+TILE_RTL      ?= $(call design_files,designs/mlse_tile.json)
+TILE_SDC      := constraints/mlse_tile.sdc
+
+TILE_SYNTH_STAMP := $(TILE_DIR)/synth/stamp.$(call hash_of,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(DONT_USE))
+TILE_FLOOR_INPUTS := flow/mlse_tile/config.mk flow/mlse_tile/floorplan.tcl flow/mlse_tile/pdn.tcl flow/common/scan_swap.tcl flow/common/fastroute.tcl scripts/floorplan_size.py
+TILE_FLOOR_STAMP := $(TILE_DIR)/floorplan/stamp.$(call hash_of,$(TILE_SYNTH_STAMP) $(TILE_FLOOR_INPUTS))
+TILE_PLACE_STAMP := $(TILE_DIR)/place/stamp.$(call hash_of,$(TILE_FLOOR_STAMP) flow/common/scan_stitch.tcl)
+
+synth-tile: $(TILE_SYNTH_STAMP)
+place-tile: $(TILE_PLACE_STAMP)
+
+$(TILE_SYNTH_STAMP): | $(KIT_STAMP)
+	rm -rf $(TILE_DIR)/synth && mkdir -p $(TILE_DIR)/synth
+	$(call synth_env,mlse_tile,$(TILE_DIR)/synth,$(TILE_SDC),$(TILE_RTL)) $(call synthesize,$(TILE_DIR)/synth) > $(TILE_DIR)/synth/synth.log 2>&1 \
+		|| { tail -30 $(TILE_DIR)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[012]" $(TILE_DIR)/synth/synth.log || true
+	touch $@
+
+$(TILE_FLOOR_STAMP): | $(TILE_SYNTH_STAMP)
+	rm -rf $(TILE_DIR)/floorplan $(TILE_DIR)/orfs && mkdir -p $(TILE_DIR)/floorplan $(TILE_RESULTS)
+	$(PYTHON) scripts/floorplan_size.py --level tile --top mlse_tile --netlist $(TILE_DIR)/synth/mlse_tile.v \
+		--lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(MACRO_LEF) --output $(TILE_DIR)/floorplan/size.mk
+	cp $(TILE_DIR)/synth/mlse_tile.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(call orfs,mlse_tile) do-1_synth do-2_1_floorplan
+	cp $(TILE_RESULTS)/2_1_floorplan.odb $(TILE_RESULTS)/2_2_floorplan_macro.odb
+	$(call orfs,mlse_tile) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call write_def,$(TILE_RESULTS)/2_floorplan.odb,$(TILE_DIR)/floorplan/mlse_tile.def)
+	touch $@
+
+$(TILE_PLACE_STAMP): | $(TILE_FLOOR_STAMP)
+	rm -rf $(TILE_DIR)/place && mkdir -p $(TILE_DIR)/place
+	$(call orfs,mlse_tile) do-place
+	$(call write_def,$(TILE_RESULTS)/3_place.odb,$(TILE_DIR)/place/mlse_tile.def)
+	touch $@
+
+# Timing views and abstract of the placed tile, for the top
+TILE_VIEWS       := $(TILE_DIR)/views
+TILE_VIEW_STAMP  := $(TILE_VIEWS)/stamp.$(call hash_of,$(TILE_PLACE_STAMP) flow/common/abstract.tcl $(TILE_SDC))
+view = TIMING_VIEW=1 TIMING_LIBS="$(call corner_libs,$(2)) $(MACRO_LIB)" DB_FILE=$(TILE_RESULTS)/3_place.odb \
+	SDC_FILE=$(TILE_SDC) KIT_DIR=$(KIT_DIR) VIEW_NAME=mlse_tile VIEW_LIB=$(TILE_VIEWS)/mlse_tile_$(1).lib $(3) \
+	$(PNR_RUN) flow/common/abstract.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
+
+views-tile: $(TILE_VIEW_STAMP)
+
+$(TILE_VIEW_STAMP): | $(TILE_PLACE_STAMP)
+	rm -rf $(TILE_VIEWS) && mkdir -p $(TILE_VIEWS)
+	$(call view,slow,SS,VIEW_LEF=$(TILE_VIEWS)/mlse_tile.lef)
+	$(call view,typ,TT)
+	$(call view,fast,FF)
+	touch $@
+
+.PHONY: kit synth-tile place-tile views-tile
+
+# REPORTS AND PICTURES
+SLOW_TIMING_LIBS = $(SS_CELL_LIBS) $(MACRO_LIB)
+report_timing = TIMING_LIBS="$(SLOW_TIMING_LIBS) $(3)" DB_FILE=$(1) SDC_FILE=$(2) KIT_DIR=$(KIT_DIR) \
+	$(PNR_RUN) flow/common/report_timing.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+picture = PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(3)" DEF_FILE=$(1) PICTURE_FILE=$(2) \
+	PICTURE_RESOLUTION=$(or $(4),0.1) $(VIEWER_RUN) flow/common/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+timing-tile: $(TILE_PLACE_STAMP)
+	$(call report_timing,$(TILE_RESULTS)/3_place.odb,$(TILE_SDC),,$(TILE_DIR)/place/timing.rpt)
+	grep -A2 "worst slack\|tns" $(TILE_DIR)/place/timing.rpt | head -12
+
+picture-tile: $(TILE_PLACE_STAMP)
+	$(call picture,$(TILE_DIR)/place/mlse_tile.def,$(TILE_DIR)/place/mlse_tile.png)
+
+.PHONY: timing-tile picture-tile
+
+# TOP
+TOP_DIR      := build/nebo_mlse
+TOP_RESULTS  := $(TOP_DIR)/orfs/results/asap7/nebo_mlse/base
+TOP_RTL      ?= $(call design_files,designs/nebo_mlse.json)
+TOP_SDC      := constraints/nebo_mlse.sdc
+
+TOP_SYNTH_STAMP := $(TOP_DIR)/synth/stamp.$(call hash_of,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP))
+TOP_FLOOR_INPUTS := flow/nebo_mlse/config.mk flow/nebo_mlse/floorplan.tcl flow/nebo_mlse/pdn.tcl flow/common/scan_swap.tcl flow/common/fastroute.tcl scripts/floorplan_size.py
+TOP_FLOOR_STAMP := $(TOP_DIR)/floorplan/stamp.$(call hash_of,$(TOP_SYNTH_STAMP) $(TOP_FLOOR_INPUTS))
+TOP_PLACE_STAMP := $(TOP_DIR)/place/stamp.$(call hash_of,$(TOP_FLOOR_STAMP) flow/nebo_mlse/scan_stitch.tcl)
+
+synth-top: $(TOP_SYNTH_STAMP)
+place-top: $(TOP_PLACE_STAMP)
+
+$(TOP_SYNTH_STAMP): | $(TILE_VIEW_STAMP)
+	rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth
+	$(call synth_env,nebo_mlse,$(TOP_DIR)/synth,$(TOP_SDC),$(TOP_RTL),$(TILE_VIEWS)/mlse_tile_slow.lib,mlse_tile) \
+		$(call synthesize,$(TOP_DIR)/synth) > $(TOP_DIR)/synth/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth/synth.log; exit 1; }
+	grep -E "FLOW-04[012]" $(TOP_DIR)/synth/synth.log || true
+	touch $@
+
+$(TOP_FLOOR_STAMP): | $(TOP_SYNTH_STAMP)
+	rm -rf $(TOP_DIR)/floorplan $(TOP_DIR)/orfs && mkdir -p $(TOP_DIR)/floorplan $(TOP_RESULTS)
+	$(PYTHON) scripts/floorplan_size.py --level top --top nebo_mlse --netlist $(TOP_DIR)/synth/nebo_mlse.v \
+		--lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(MACRO_LEF) \
+		--tile-lef $(TILE_VIEWS)/mlse_tile.lef --east-pattern u_output_stage --output $(TOP_DIR)/floorplan/size.mk
+	cp $(TOP_DIR)/synth/nebo_mlse.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs,nebo_mlse) do-1_synth do-2_1_floorplan
+	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
+	$(call orfs,nebo_mlse) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call write_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_DIR)/floorplan/nebo_mlse.def)
+	touch $@
+
+$(TOP_PLACE_STAMP): | $(TOP_FLOOR_STAMP)
+	rm -rf $(TOP_DIR)/place && mkdir -p $(TOP_DIR)/place
+	$(call orfs,nebo_mlse) do-place
+	$(call write_def,$(TOP_RESULTS)/3_place.odb,$(TOP_DIR)/place/nebo_mlse.def)
+	touch $@
+
+timing-top: $(TOP_PLACE_STAMP)
+	$(call report_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,$(TOP_DIR)/place/timing.rpt)
+	grep -A2 "worst slack\|tns" $(TOP_DIR)/place/timing.rpt | head -12
+
+picture-top: $(TOP_PLACE_STAMP)
+	$(call picture,$(TOP_DIR)/place/nebo_mlse.def,$(TOP_DIR)/place/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
+
+.PHONY: synth-top place-top timing-top picture-top

@@ -1,0 +1,27 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 reach the power layers through M7 straps. M8 and M9
+# carry the supply over the whole die and take the bumps on M9.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+# Vias between M6 and M7 at the default pitch break the spacing rule.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+# Vias between M8 and M9 at the default pitch break the GDS check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# TILES
+# A tile brings its supply out on M5 straps, joined here from the M8 straps
+# that cross it.
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlse_tile -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M5 M8}
