@@ -642,10 +642,10 @@ module nebo_mlse_tb;
     traffic_on = 1;
     clk_cycles(40);
 
-    // one empty cycle at every cycle of a frame, 11 cycles apart
+    // one empty cycle at every cycle of a frame of four or five engines
     base = epoch.cycles() + 8;
-    for (int i = 0; i < 64; i++) plan_gap(base + 11 * i, 1);
-    wait_cycle(base + 11 * 64 + 4);
+    for (int i = 0; i < 80; i++) plan_gap(base + 11 * i, 1);
+    wait_cycle(base + 11 * 80 + 4);
 
     // two empty cycles at every cycle of the window pattern
     base = epoch.cycles() + 8;

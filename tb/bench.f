@@ -1,0 +1,2 @@
+tb/mlse_model_pkg.sv
+tb/nebo_mlse_tb.sv

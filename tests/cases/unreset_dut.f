@@ -1,0 +1,1 @@
+tests/cases/nebo_mlse_unreset.sv

@@ -1,0 +1,7 @@
+#!/bin/bash
+# Prints the design's sources and the simulation models, one a line.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+python3 -c 'import json; print("\n".join(json.load(open("designs/nebo_mlse.json"))["files"]))'
+echo rtl/models/fakeregfile_64x64.sv
+echo tests/cases/icg_cell_model.sv

@@ -1,0 +1,33 @@
+#!/bin/bash
+# Four-state run of the testbench: no control output may be unknown once reset has acted.
+# SIMULATE names the four-state simulator command (see tools/tools.mk).
+set -euo pipefail
+cd "$(dirname "$0")/.."
+: "${SIMULATE:?the simulator command is not set}"
+work=build/tests/xprop
+mkdir -p "$work"
+if [ -n "${DUT_FILES:-}" ]; then
+  cp "$DUT_FILES" "$work/files.f"
+else
+  tests/design_files.sh > "$work/files.f"
+fi
+printf 'tb/mlse_model_pkg.sv\ntb/nebo_mlse_tb.sv\n' >> "$work/files.f"
+
+status=0
+for run in snr reg_reset; do
+  log="$work/$run.log"
+  timeout 600 $SIMULATE -f "$work/files.f" --top nebo_mlse_tb --timescale 1ns/1ps --threads 4 \
+    +test=$run +period_ns=0.847 > "$log" 2>&1 || true
+  if grep -q "unknown" "$log"; then
+    grep -m 5 "unknown" "$log"
+    echo "xprop $run: FAIL, an output is unknown after reset"
+    status=1
+  elif ! grep -q "^BENCH" "$log"; then
+    tail -n 5 "$log"
+    echo "xprop $run: FAIL, the run did not finish"
+    status=1
+  else
+    echo "xprop $run: no unknown output after reset"
+  fi
+done
+exit $status

@@ -1,0 +1,15 @@
+# PROJECT TESTS
+# Own tests beside the sign-off bench. SIMULATE comes from tools/tools.mk.
+
+test-e5:
+	tests/run_e5.sh
+
+test-e3:
+	tests/run_e3.sh
+
+test-xprop:
+	SIMULATE="$(SIMULATE)" tests/run_xprop.sh
+
+tests: test-e5 test-e3 test-xprop
+
+.PHONY: test-e5 test-e3 test-xprop tests
