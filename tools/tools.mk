@@ -35,3 +35,6 @@ tools-check:
 	@$(EQ_TOOL) --version | grep -q '$(EQ_VERSION)' || { echo "expected $(EQ_TOOL) $(EQ_VERSION)"; exit 1; }
 
 .PHONY: tools-check
+
+# EQUIVALENCE OF A LAYOUT NETLIST
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" $(9)
