@@ -15,8 +15,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # CASE ANALYSIS
 if {$mode eq "func"} {
+    # Functional mode holds scan_en low, so the scan flops take D.
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
+    # Shift mode holds scan_en high, so every flop takes SI.
     set_case_analysis 1 [get_ports scan_en]
 }
 

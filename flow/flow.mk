@@ -174,3 +174,43 @@ picture-top: $(TOP_PLACE_STAMP)
 	$(call picture,$(TOP_DIR)/place/nebo_mlse.def,$(TOP_DIR)/place/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
 
 .PHONY: synth-top place-top timing-top picture-top
+
+# SIGN-OFF BEFORE ROUTING
+early-tile: $(TILE_PLACE_STAMP)
+	signoff run signoff/mlse_tile.toml --early $(TILE_DIR)/place/mlse_tile.def
+
+early-top: $(TOP_PLACE_STAMP)
+	signoff run signoff/nebo_mlse.toml --early $(TOP_DIR)/place/nebo_mlse.def
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_LEFS := --lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(MACRO_LEF)
+
+check-floorplan: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_DIR)/place/mlse_tile.def $(CHECK_LEFS) \
+		--config flow/mlse_tile/config.mk --chains 16 \
+		--slot 'A0=*u_bank0_low*=MY' --slot 'B0=*u_bank1_low*=R0' --slot 'A1=*u_bank0_high*=MY' --slot 'B1=*u_bank1_high*=R0'
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_DIR)/place/nebo_mlse.def $(CHECK_LEFS) \
+		--lef $(TILE_VIEWS)/mlse_tile.lef --config flow/nebo_mlse/config.mk --chains 17
+	$(PYTHON) scripts/check_vt.py $(TILE_DIR)/place/mlse_tile.def
+	$(PYTHON) scripts/check_vt.py $(TOP_DIR)/place/nebo_mlse.def
+
+# WITHDRAWN MACRO
+# Every netlist and layout that the flow has made so far.
+check-macros: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
+	$(PYTHON) scripts/check_macros.py $(TILE_DIR)/synth/mlse_tile.v $(TILE_DIR)/floorplan/mlse_tile.def \
+		$(TILE_DIR)/place/mlse_tile.def $(TOP_DIR)/synth/nebo_mlse.v $(TOP_DIR)/floorplan/nebo_mlse.def \
+		$(TOP_DIR)/place/nebo_mlse.def $(wildcard $(TILE_DIR)/final/*.gds $(TOP_DIR)/final/*.gds)
+
+# EQUIVALENCE OF THE PLACED NETLISTS
+write_netlist = DB_FILE=$(1) NETLIST_FILE=$(2) $(PNR_RUN) flow/common/write_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+EQ_LIBS = $(SS_CELL_LIBS) $(MACRO_LIB)
+
+eq-tile: $(TILE_PLACE_STAMP)
+	$(call write_netlist,$(TILE_RESULTS)/3_place.odb,$(TILE_DIR)/place/mlse_tile.v)
+	$(call equivalence,$(TILE_DIR)/equivalence,mlse_tile,$(abspath $(TILE_DIR)/place/mlse_tile.v),$(TILE_DIR)/synth/stages,$(TILE_RTL),$(EQ_LIBS),clk,,$(THREADS))
+
+eq-top: $(TOP_PLACE_STAMP)
+	$(call write_netlist,$(TOP_RESULTS)/3_place.odb,$(TOP_DIR)/place/nebo_mlse.v)
+	$(call equivalence,$(TOP_DIR)/equivalence,nebo_mlse,$(abspath $(TOP_DIR)/place/nebo_mlse.v),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(EQ_LIBS) $(TILE_VIEWS)/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
+
+.PHONY: early-tile early-top check-floorplan check-macros eq-tile eq-top
