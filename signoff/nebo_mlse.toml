@@ -55,8 +55,100 @@ from = ["*reg_addr*", "*reg_we*", "*reg_wdata*", "*reg_rdata*"]
 reason = "address, write data and read data are held while the request or acknowledge stands, and captured after its synchronizer"
 
 # POWER
+# Bumps on M9 at a pitch of 50 um for each rail, VSS rows half a pitch from
+# the VDD rows. A bump is three points along its strap, over the 16 um of
+# its pad.
 [power]
-macro_mw.fakeregfile_64x64 = 1.5
+sources.VDD = [
+    ["M9", 17.5, 6.0], ["M9", 17.5, 12.0], ["M9", 17.5, 18.0],
+    ["M9", 17.5, 56.0], ["M9", 17.5, 62.0], ["M9", 17.5, 68.0],
+    ["M9", 17.5, 106.0], ["M9", 17.5, 112.0], ["M9", 17.5, 118.0],
+    ["M9", 17.5, 156.0], ["M9", 17.5, 162.0], ["M9", 17.5, 168.0],
+    ["M9", 17.5, 206.0], ["M9", 17.5, 212.0], ["M9", 17.5, 218.0],
+    ["M9", 67.5, 6.0], ["M9", 67.5, 12.0], ["M9", 67.5, 18.0],
+    ["M9", 67.5, 56.0], ["M9", 67.5, 62.0], ["M9", 67.5, 68.0],
+    ["M9", 67.5, 106.0], ["M9", 67.5, 112.0], ["M9", 67.5, 118.0],
+    ["M9", 67.5, 156.0], ["M9", 67.5, 162.0], ["M9", 67.5, 168.0],
+    ["M9", 67.5, 206.0], ["M9", 67.5, 212.0], ["M9", 67.5, 218.0],
+    ["M9", 117.5, 6.0], ["M9", 117.5, 12.0], ["M9", 117.5, 18.0],
+    ["M9", 117.5, 56.0], ["M9", 117.5, 62.0], ["M9", 117.5, 68.0],
+    ["M9", 117.5, 106.0], ["M9", 117.5, 112.0], ["M9", 117.5, 118.0],
+    ["M9", 117.5, 156.0], ["M9", 117.5, 162.0], ["M9", 117.5, 168.0],
+    ["M9", 117.5, 206.0], ["M9", 117.5, 212.0], ["M9", 117.5, 218.0],
+    ["M9", 167.5, 6.0], ["M9", 167.5, 12.0], ["M9", 167.5, 18.0],
+    ["M9", 167.5, 56.0], ["M9", 167.5, 62.0], ["M9", 167.5, 68.0],
+    ["M9", 167.5, 106.0], ["M9", 167.5, 112.0], ["M9", 167.5, 118.0],
+    ["M9", 167.5, 156.0], ["M9", 167.5, 162.0], ["M9", 167.5, 168.0],
+    ["M9", 167.5, 206.0], ["M9", 167.5, 212.0], ["M9", 167.5, 218.0],
+    ["M9", 217.5, 6.0], ["M9", 217.5, 12.0], ["M9", 217.5, 18.0],
+    ["M9", 217.5, 56.0], ["M9", 217.5, 62.0], ["M9", 217.5, 68.0],
+    ["M9", 217.5, 106.0], ["M9", 217.5, 112.0], ["M9", 217.5, 118.0],
+    ["M9", 217.5, 156.0], ["M9", 217.5, 162.0], ["M9", 217.5, 168.0],
+    ["M9", 217.5, 206.0], ["M9", 217.5, 212.0], ["M9", 217.5, 218.0],
+    ["M9", 267.5, 6.0], ["M9", 267.5, 12.0], ["M9", 267.5, 18.0],
+    ["M9", 267.5, 56.0], ["M9", 267.5, 62.0], ["M9", 267.5, 68.0],
+    ["M9", 267.5, 106.0], ["M9", 267.5, 112.0], ["M9", 267.5, 118.0],
+    ["M9", 267.5, 156.0], ["M9", 267.5, 162.0], ["M9", 267.5, 168.0],
+    ["M9", 267.5, 206.0], ["M9", 267.5, 212.0], ["M9", 267.5, 218.0],
+    ["M9", 317.5, 6.0], ["M9", 317.5, 12.0], ["M9", 317.5, 18.0],
+    ["M9", 317.5, 56.0], ["M9", 317.5, 62.0], ["M9", 317.5, 68.0],
+    ["M9", 317.5, 106.0], ["M9", 317.5, 112.0], ["M9", 317.5, 118.0],
+    ["M9", 317.5, 156.0], ["M9", 317.5, 162.0], ["M9", 317.5, 168.0],
+    ["M9", 317.5, 206.0], ["M9", 317.5, 212.0], ["M9", 317.5, 218.0],
+    ["M9", 367.5, 6.0], ["M9", 367.5, 12.0], ["M9", 367.5, 18.0],
+    ["M9", 367.5, 56.0], ["M9", 367.5, 62.0], ["M9", 367.5, 68.0],
+    ["M9", 367.5, 106.0], ["M9", 367.5, 112.0], ["M9", 367.5, 118.0],
+    ["M9", 367.5, 156.0], ["M9", 367.5, 162.0], ["M9", 367.5, 168.0],
+    ["M9", 367.5, 206.0], ["M9", 367.5, 212.0], ["M9", 367.5, 218.0],
+    ["M9", 417.5, 6.0], ["M9", 417.5, 12.0], ["M9", 417.5, 18.0],
+    ["M9", 417.5, 56.0], ["M9", 417.5, 62.0], ["M9", 417.5, 68.0],
+    ["M9", 417.5, 106.0], ["M9", 417.5, 112.0], ["M9", 417.5, 118.0],
+    ["M9", 417.5, 156.0], ["M9", 417.5, 162.0], ["M9", 417.5, 168.0],
+    ["M9", 417.5, 206.0], ["M9", 417.5, 212.0], ["M9", 417.5, 218.0],
+    ["M9", 467.5, 6.0], ["M9", 467.5, 12.0], ["M9", 467.5, 18.0],
+    ["M9", 467.5, 56.0], ["M9", 467.5, 62.0], ["M9", 467.5, 68.0],
+    ["M9", 467.5, 106.0], ["M9", 467.5, 112.0], ["M9", 467.5, 118.0],
+    ["M9", 467.5, 156.0], ["M9", 467.5, 162.0], ["M9", 467.5, 168.0],
+    ["M9", 467.5, 206.0], ["M9", 467.5, 212.0], ["M9", 467.5, 218.0],
+]
+sources.VSS = [
+    ["M9", 30.0, 31.0], ["M9", 30.0, 37.0], ["M9", 30.0, 43.0],
+    ["M9", 30.0, 81.0], ["M9", 30.0, 87.0], ["M9", 30.0, 93.0],
+    ["M9", 30.0, 131.0], ["M9", 30.0, 137.0], ["M9", 30.0, 143.0],
+    ["M9", 30.0, 181.0], ["M9", 30.0, 187.0], ["M9", 30.0, 193.0],
+    ["M9", 80.0, 31.0], ["M9", 80.0, 37.0], ["M9", 80.0, 43.0],
+    ["M9", 80.0, 81.0], ["M9", 80.0, 87.0], ["M9", 80.0, 93.0],
+    ["M9", 80.0, 131.0], ["M9", 80.0, 137.0], ["M9", 80.0, 143.0],
+    ["M9", 80.0, 181.0], ["M9", 80.0, 187.0], ["M9", 80.0, 193.0],
+    ["M9", 130.0, 31.0], ["M9", 130.0, 37.0], ["M9", 130.0, 43.0],
+    ["M9", 130.0, 81.0], ["M9", 130.0, 87.0], ["M9", 130.0, 93.0],
+    ["M9", 130.0, 131.0], ["M9", 130.0, 137.0], ["M9", 130.0, 143.0],
+    ["M9", 130.0, 181.0], ["M9", 130.0, 187.0], ["M9", 130.0, 193.0],
+    ["M9", 180.0, 31.0], ["M9", 180.0, 37.0], ["M9", 180.0, 43.0],
+    ["M9", 180.0, 81.0], ["M9", 180.0, 87.0], ["M9", 180.0, 93.0],
+    ["M9", 180.0, 131.0], ["M9", 180.0, 137.0], ["M9", 180.0, 143.0],
+    ["M9", 180.0, 181.0], ["M9", 180.0, 187.0], ["M9", 180.0, 193.0],
+    ["M9", 230.0, 31.0], ["M9", 230.0, 37.0], ["M9", 230.0, 43.0],
+    ["M9", 230.0, 81.0], ["M9", 230.0, 87.0], ["M9", 230.0, 93.0],
+    ["M9", 230.0, 131.0], ["M9", 230.0, 137.0], ["M9", 230.0, 143.0],
+    ["M9", 230.0, 181.0], ["M9", 230.0, 187.0], ["M9", 230.0, 193.0],
+    ["M9", 280.0, 31.0], ["M9", 280.0, 37.0], ["M9", 280.0, 43.0],
+    ["M9", 280.0, 81.0], ["M9", 280.0, 87.0], ["M9", 280.0, 93.0],
+    ["M9", 280.0, 131.0], ["M9", 280.0, 137.0], ["M9", 280.0, 143.0],
+    ["M9", 280.0, 181.0], ["M9", 280.0, 187.0], ["M9", 280.0, 193.0],
+    ["M9", 330.0, 31.0], ["M9", 330.0, 37.0], ["M9", 330.0, 43.0],
+    ["M9", 330.0, 81.0], ["M9", 330.0, 87.0], ["M9", 330.0, 93.0],
+    ["M9", 330.0, 131.0], ["M9", 330.0, 137.0], ["M9", 330.0, 143.0],
+    ["M9", 330.0, 181.0], ["M9", 330.0, 187.0], ["M9", 330.0, 193.0],
+    ["M9", 380.0, 31.0], ["M9", 380.0, 37.0], ["M9", 380.0, 43.0],
+    ["M9", 380.0, 81.0], ["M9", 380.0, 87.0], ["M9", 380.0, 93.0],
+    ["M9", 380.0, 131.0], ["M9", 380.0, 137.0], ["M9", 380.0, 143.0],
+    ["M9", 380.0, 181.0], ["M9", 380.0, 187.0], ["M9", 380.0, 193.0],
+    ["M9", 430.0, 31.0], ["M9", 430.0, 37.0], ["M9", 430.0, 43.0],
+    ["M9", 430.0, 81.0], ["M9", 430.0, 87.0], ["M9", 430.0, 93.0],
+    ["M9", 430.0, 131.0], ["M9", 430.0, 137.0], ["M9", 430.0, 143.0],
+    ["M9", 430.0, 181.0], ["M9", 430.0, 187.0], ["M9", 430.0, 193.0],
+]
 
 # SCAN
 [[inserted]]
