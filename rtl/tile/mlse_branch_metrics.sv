@@ -11,8 +11,8 @@ module mlse_branch_metrics (
 
   // SUBTRACT AND SQUARE
   // A distance outside -31..31 always saturates, so only its six low bits are squared,
-  // as a signed number, and the rest is kept as one flag. The square comes from a table
-  // of the shifted values, which maps to shallower logic than a multiplier.
+  // as a signed number, and the rest is kept as one flag. A constant table gives the
+  // shifted square directly.
   localparam int SquareBits = METRIC_BITS + 1;
 
   typedef logic [SquareBits-1:0] square_table_t [64];
