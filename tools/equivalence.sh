@@ -27,10 +27,16 @@ for lib in $libs; do lib_flags+=(--lib "$lib"); done
 # Scan outputs exist only in the layout, so both sides lose them.
 gatesyn ref --top "$top" "${box_flags[@]}" "${lib_flags[@]}" --remove-port scan_out \
     --threads "$threads" -o "$out/in/ref.v" $rtl > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
-python3 - "$netlist" "$out/in/net.v" "$top" <<'PY'
+# A hardened block's scan_in is tied low in the RTL and carries the chain in
+# the layout. The block ignores it while scan_en is low, which its own check
+# proves, so the copy ties it low again.
+python3 - "$netlist" "$out/in/net.v" "$top" "$boxes" <<'PY'
 import re, sys
-source, target, top = sys.argv[1:4]
+source, target, top, boxes = sys.argv[1:5]
 text = open(source).read()
+if boxes.split():
+    # Only the blocks have a pin named scan_in; the scan flops have SI.
+    text = re.sub(r"\.scan_in\(\{([^}]*)\}\)", lambda match: f".scan_in({match.group(1).count(',') + 1}'b0)", text)
 head = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
 if not head:
     sys.exit(f"equivalence: no module {top} in {source}")
