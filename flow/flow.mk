@@ -211,6 +211,6 @@ eq-tile: $(TILE_PLACE_STAMP)
 
 eq-top: $(TOP_PLACE_STAMP)
 	$(call write_netlist,$(TOP_RESULTS)/3_place.odb,$(TOP_DIR)/place/nebo_mlse.v)
-	$(call equivalence,$(TOP_DIR)/equivalence,nebo_mlse,$(abspath $(TOP_DIR)/place/nebo_mlse.v),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(EQ_LIBS) $(TILE_VIEWS)/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
+	$(call equivalence,$(TOP_DIR)/equivalence,nebo_mlse,$(abspath $(TOP_DIR)/place/nebo_mlse.v),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(EQ_LIBS) $(abspath $(TILE_VIEWS))/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
 
 .PHONY: early-tile early-top check-floorplan check-macros eq-tile eq-top
