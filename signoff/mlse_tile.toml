@@ -1,9 +1,13 @@
 include = "signoff/mlse_tile.limits.toml"
 design = "designs/mlse_tile.json"
 
+# A placed layout is judged with -D stage=place.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/mlse_tile/synth/mlse_tile.v"
-def = "build/mlse_tile/final/mlse_tile.def"
+def = "build/mlse_tile/$stage/mlse_tile.def"
 gds = "build/mlse_tile/final/mlse_tile.gds"
 
 [platform]

@@ -2,9 +2,13 @@ include = "signoff/nebo_mlse.limits.toml"
 design = "designs/nebo_mlse.json"
 patience = 3
 
+# A placed layout is judged with -D stage=place.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/nebo_mlse/synth/nebo_mlse.v"
-def = "build/nebo_mlse/final/nebo_mlse.def"
+def = "build/nebo_mlse/$stage/nebo_mlse.def"
 gds = "build/nebo_mlse/final/nebo_mlse.gds"
 
 [platform]
@@ -40,18 +44,12 @@ reason = "each reset pin passes a two-flop synchronizer of its own clock and the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are plain scan flops fed from their pins"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*reg_req*", "*reg_ack*"]
+from = ["u_reg_port_bus.reg_req_q", "u_reg_port_core.reg_ack_core"]
 reason = "four-phase handshake: request and acknowledge each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*reg_addr*", "*reg_we*", "*reg_wdata*", "*reg_rdata*"]
+from = ["u_reg_port_bus.reg_we_q", "u_reg_port_bus.reg_addr_q", "u_reg_port_bus.reg_wdata_q", "u_reg_port_core.reg_rdata_core"]
 reason = "address, write data and read data are held while the request or acknowledge stands, and captured after its synchronizer"
 
 # POWER
