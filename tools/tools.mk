@@ -3,7 +3,6 @@
 SYNTH_TOOL      := gatesyn
 SYNTH_VERSION   := 0.19.0
 synthesize       = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
-REFERENCE        = $(SYNTH_TOOL) ref
 
 # PLACE AND ROUTE
 # laypnr takes OpenROAD's command line and Tcl, so the stock flow runs on it.
@@ -11,7 +10,6 @@ PNR_EXE         := /usr/local/bin/laypnr
 PNR_VERSION     := 0.25.0
 PNR_RUN          = $(PNR_EXE) -no_init -exit
 PNR_FLOW_VARS    = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
-PNR_HOOKS       := $(abspath tools/hooks)
 
 # SIMULATION
 SIM_TOOL        := poppy
@@ -21,7 +19,6 @@ SIMULATE         = $(SIM_TOOL) sim
 # EQUIVALENCE
 EQ_TOOL         := eqcheck
 EQ_VERSION      := 0.14.0
-EQUIVALENCE      = $(EQ_TOOL) --config
 
 # VIEWER
 # laypnr draws no picture, so pictures come from OpenROAD itself.
