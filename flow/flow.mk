@@ -49,7 +49,7 @@ synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_FILES="$(4)" \
 # ORFS STAGES
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath build/$(1)/orfs) PLATFORM_DIR=$(KIT_DIR) \
-	NUM_CORES=$(THREADS) $(PNR_FLOW_VARS) PNR_HOOKS=$(PNR_HOOKS) BUILD_DIR=$(abspath build/$(1))
+	NUM_CORES=$(THREADS) $(PNR_FLOW_VARS) BUILD_DIR=$(abspath build/$(1))
 
 write_def = DB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) flow/common/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
