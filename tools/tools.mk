@@ -25,6 +25,8 @@ EQ_VERSION      := 0.14.0
 VIEWER_RUN       = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # VERSION CHECK
+# Targets here leave the including Makefile's default goal alone.
+tools_default_goal := $(.DEFAULT_GOAL)
 tools-check:
 	@$(SYNTH_TOOL) --version | grep -q '$(SYNTH_VERSION)' || { echo "expected $(SYNTH_TOOL) $(SYNTH_VERSION)"; exit 1; }
 	@$(PNR_EXE) -version | grep -q '$(PNR_VERSION)' || { echo "expected laypnr $(PNR_VERSION)"; exit 1; }
@@ -32,6 +34,7 @@ tools-check:
 	@$(EQ_TOOL) --version | grep -q '$(EQ_VERSION)' || { echo "expected $(EQ_TOOL) $(EQ_VERSION)"; exit 1; }
 
 .PHONY: tools-check
+.DEFAULT_GOAL := $(tools_default_goal)
 
 # EQUIVALENCE OF A LAYOUT NETLIST
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" "$(8)" $(9)
