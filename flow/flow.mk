@@ -4,6 +4,9 @@
 
 include tools/tools.mk
 
+# The including Makefile keeps its own default goal.
+flow_default_goal := $(.DEFAULT_GOAL)
+
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 PYTHON    ?= python3
@@ -214,3 +217,5 @@ eq-top: $(TOP_PLACE_STAMP)
 	$(call equivalence,$(TOP_DIR)/equivalence,nebo_mlse,$(abspath $(TOP_DIR)/place/nebo_mlse.v),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(EQ_LIBS) $(abspath $(TILE_VIEWS))/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
 
 .PHONY: early-tile early-top check-floorplan check-macros eq-tile eq-top
+
+.DEFAULT_GOAL := $(flow_default_goal)
