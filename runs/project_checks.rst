@@ -1,0 +1,30 @@
+Project checks on bad inputs
+============================
+
+Each of the project's own layout checks was run once on an input made to
+fail, and once on the placed levels.
+
+======================  ===========================================  =================================
+Check                   Bad input                                    Result
+======================  ===========================================  =================================
+check_floorplan.py      tile DEF with A0 of engine 0 turned to R0    FAIL, macro faces N (expected FN)
+check_floorplan.py      top DEF, chains traced with one set of       FAIL, 15 chains "reached twice"
+                        visited blocks for all chains (a fault of
+                        the first version of the check)
+check_macros.py         tile netlist with one fakeregfile_128x64     FAIL, holds fakeregfile_128x64
+check_macros.py         a GDS that holds a fakeregfile_128x64 cell   FAIL, holds fakeregfile_128x64
+check_macros.py         a GDS path that does not exist               FAIL, cannot be read
+check_vt.py             top netlist with every cell made SLVT        FAIL, 100.0% against 25%
+kit set-up              tile netlist with one fakeregfile_128x64,    link stops: ORD-2013, LEF master
+                        linked against the platform copy             fakeregfile_128x64 not found
+======================  ===========================================  =================================
+
+On the placed levels all of them pass: the tile at 64.7% utilization with
+16 chains of 469 or 470 flops, the top at 2.17:1 with channels of 6.05 um and
+17 chains (16 through the six tiles, 94 to 96 top flops each, and chain 16
+with the 74 ``reg_clk`` flops). No cell is SLVT yet, since the flow uses LVT
+alone so far.
+
+The GDS reader of ``check_macros.py`` first failed on the kit's own cell GDS,
+which is padded with zeros after its end-of-library record. It now stops at
+that record, and a file without one fails.
