@@ -20,7 +20,7 @@ kit set-up              tile netlist with one fakeregfile_128x64,    link stops:
 ======================  ===========================================  =================================
 
 On the placed levels all of them pass: the tile at 64.7% utilization with
-16 chains of 469 or 470 flops, the top at 2.17:1 with channels of 6.05 um and
+16 chains of 469 or 470 flops, the top at 2.14:1 with channels of 6.05 um and
 17 chains (16 through the six tiles, 94 to 96 top flops each, and chain 16
 with the 74 ``reg_clk`` flops). No cell is SLVT yet, since the flow uses LVT
 alone so far.

@@ -18,8 +18,9 @@ Die               481.7 um    2.14:1 over 224.6 um
 
 The die's height is the tile's 213.8 um, 4.3 um below for the scan pins and
 6.5 um above for the clock trunk. The outline is narrower than the plan's
-515 um, because the top's logic is a fifth of its estimate. The floorplan
-check reads 2.17:1 on the placed DEF (the die grows a little with the tile).
+515 um, because the top's logic is a fifth of its estimate, and the floorplan
+check reads 2.14:1 on the placed DEF. An earlier build of the tile, 1 um
+lower, gave 2.17:1.
 
 .. image:: nebo_mlse_place.png
 
