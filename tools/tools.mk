@@ -8,7 +8,7 @@ synthesize       = $(SYNTH_TOOL) --run-record $(1)/run.json tools/synth.tcl
 # laypnr takes OpenROAD's command line and Tcl, so the stock flow runs on it.
 PNR_EXE         := /usr/local/bin/laypnr
 PNR_VERSION     := 0.25.0
-PNR_RUN          = $(PNR_EXE) -no_init -exit
+PNR_RUN          = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 PNR_FLOW_VARS    = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
 
 # SIMULATION
