@@ -47,6 +47,14 @@ module mlse_tile
     reset_out        <= reset_in;
   end
 
+  // The engines take the levels from a copy of the chain register, so that the
+  // east port's register is placed at the port and not among the engines' loads.
+  logic [LEVEL_BUS-1:0] engine_levels;
+
+  always_ff @(posedge clk) begin
+    engine_levels <= level_in;
+  end
+
   // TILE POSITION
   // Window j goes to tile j mod 6, and its body starts at slot 48j.
   logic [2:0] start_lane;            // one-hot: lane 0, 12 or 6
@@ -134,7 +142,7 @@ module mlse_tile
       .word_data     (sample_out_data),
       .history_valid (history_valid),
       .history_data  (history_data),
-      .levels        (level_out),
+      .levels        (engine_levels),
       .lane_llr      (engine_llr[e]),
       .lane_own      (engine_own[e])
     );
