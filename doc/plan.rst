@@ -9,10 +9,11 @@ symbols with a four-state max-log MAP detector over 48-symbol windows, and hands
 two 6-bit LLRs per symbol to the FEC decoder, a fixed number of cycles after each
 sample arrived.
 
-The detector follows the receiver of *MAP Demapper for Bandwidth-Limited Coherent
-Optics* (section on the noise-whitening filter and the trellis detector): a
-two-tap whitening filter captures nearly all of the gain, and pruning trellis
-states spoils the LLRs, so all four states are kept.
+We follow *Ultra-Low-Complexity MAP Demapper for Bandwidth-Limited Pluggable
+Coherent Optics beyond 800G*, section 4 (Results and discussions): a two-tap
+noise-whitening filter captures nearly all of the gain of a longer one, and a
+reduced-state detector degrades the LLRs (section 2 describes the reduced-state
+algorithm). So the filter has two taps and all four trellis states are kept.
 
 This document is the specification. The ports, registers and handshakes are in
 :doc:`interface`, and the review findings against this plan are in
@@ -214,7 +215,29 @@ specification's limit is 160 cycles.
 
 The first slot of a window binds, because its LLRs come out only after the last
 backward step. Slots entering tile ``k`` pass ``k`` sample-chain registers and
-leave through ``5-k`` LLR-chain registers, so the tile index drops out.
+leave through ``5-k`` LLR-chain registers, so the tile index drops out. The RTL
+gives ``L = 140``.
+
+=================================================================  ======
+Stage                                                              Cycles
+=================================================================  ======
+Input register to the filter's two stages and the launch register  3
+Sample chain to tile ``k``, including the tile's own register      k + 1
+Capture write                                                      1
+Capture reads of entries 0 to 63                                   64
+Read register, two branch-metric stages, forward step and write    4
+Backward reads of words 55 to 0                                    56
+Read stage, two LLR stages, reversal write, LLR-chain register     5
+LLR chain after tile ``k``                                         5 - k
+Output register                                                    1
+Total                                                              140
+=================================================================  ======
+
+The capture, the forward pass and the backward pass are counted from the cycle
+that holds the window's first body slot, so the tile's part (130 cycles) is the
+same for every tile. Entry 56 is read 57 cycles after that cycle, after the
+trailing fill has closed. A memory pair is written again 17 cycles after its
+last read, and the reversal buffer has 13 cycles of slack before it is reused.
 
 Configuration
 -------------
@@ -260,3 +283,42 @@ test enable on ``scan_en`` gate the capture and reversal buffers and the
 configuration registers. Each tile has 16 chains from its west edge to its east
 edge. Top chain ``i`` (0 to 15) runs through the top's west flops, tiles 0 to 5 and
 the top's east flops to ``scan_out[i]``, and chain 16 holds the ``reg_clk`` flops.
+
+Floorplan
+---------
+
+The sizes follow the first synthesis at full size (runs ``tile-02`` and
+``top-03`` in ``runs/runs.csv``).
+
+=====================  ==============================  ==============================
+Figure                 ``mlse_tile``                   ``nebo_mlse`` (own logic)
+=====================  ==============================  ==============================
+Cells                  34,812                          6,211
+Registers              7,515                           1,597
+Cell area              8,584 um2, 3,745 of it macros   936 um2
+Die                    71.3 x 213.8 um                 481.7 x 224.6 um (2.14:1)
+Utilization            64.7% placed                    --
+=====================  ==============================  ==============================
+
+The top's own logic came to a fifth of the 30,000 cells first estimated, so the
+die is narrower than the 515 um first planned.
+
+- The top is a row of six tiles with channels of 6.05 um. A west strip of 7.3 um
+  holds the input stage, the filter, the configuration and the register port (at
+  its north end, under the ``reg_*`` pins). An east strip of 4.3 um holds the
+  output register. A north margin of 6.5 um carries the clock trunk, and a south
+  margin of 4.3 um the scan pins.
+- A tile is four engine bands stacked north to south. A band's four macros stand
+  in one row as two facing pairs grouped by bit field. The macros that hold bits
+  63:0 of both banks turn their pin edges toward one channel of about 8 um, and
+  those that hold bits 127:64 toward the other, so each channel holds 64 bits of
+  write data, its half's bank multiplexer and read-stage register, and no wire
+  crosses a macro.
+- The chain pins of a tile sit at the same height on its west and east edges, so
+  neighbours connect straight across the channel. The chain budgets are derived
+  in :doc:`plan_budgets`.
+- Tiles route on M1 to M5 and bring their power out on M5. The top routes on M1
+  to M7 and carries power on M8 and M9, fed from bumps on M9 at a 50 um pitch per
+  rail.
+- The static IR-drop limit of 3% is shared as 2.2% for the top and 0.8% for a
+  tile, with each macro at 1.5 mW.

@@ -1,0 +1,47 @@
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+include flow/flow.mk
+include tests/tests.mk
+
+help:
+	@echo "make ci            what CI runs: bench, mutants, own tests, flow, early sign-off, checks, equivalence"
+	@echo "make bench         sign-off's lock, design and bench checks at both levels"
+	@echo "make mutants       sign-off's mutant check on the top's bench"
+	@echo "make tests         the project's own simulations (engine counts, four-state reset)"
+	@echo "make place         both levels synthesized and placed"
+	@echo "make signoff       every level rebuilt and signed off"
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run signoff/nebo_mlse.toml --only lock,design,bench --out build/signoff/bench_nebo_mlse -j $(JOBS)
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench --out build/signoff/bench_mlse_tile -j $(JOBS)
+
+mutants:
+	$(SIGNOFF) run signoff/nebo_mlse.toml --only mutants --out build/signoff/mutants_nebo_mlse -j $(JOBS)
+
+# LAYOUT
+place: place-tile place-top
+
+early: early-tile early-top
+
+checks: check-floorplan check-macros
+
+equivalence: eq-tile eq-top
+
+# CI
+CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop place-tile place-top early-tile early-top checks eq-tile eq-top
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
+
+# SIGN-OFF
+signoff: place views-tile
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS)
+
+.PHONY: help bench mutants place early checks equivalence ci-steps ci signoff

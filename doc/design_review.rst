@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by
+working concrete cases through it. The table keeps each fault that was shown, the
+fix that the plan now carries, and the run or test that covers it. Bench runs are
+named by their plusargs (``test=...``) in ``tb/nebo_mlse_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The memory word has no valid bit and the capture buffer is rewritten
+       before the backward pass, so an empty input cycle inside a window gave
+       wrong LLRs for the slots before it and non-zero LLRs for the empty slots.
+     - serious
+     - An empty slot is a hold step (metric 0 on the four ``a = a'`` branches, 63
+       elsewhere), exact in both recursions. ``out_valid`` comes from an
+       accepted-flag shift register and the output register zeroes unaccepted
+       lanes.
+     - ``test=gaps``
+   * - R2
+     - A core reset during a register handshake completed a read with cleared
+       data, and a short reset served a held request twice.
+     - serious
+     - The core serves only outside reset. A served handshake keeps its
+       acknowledge and read data through a core reset until the request falls,
+       and a pending request is served after the reset.
+     - ``test=handshake_reset``
+   * - R3
+     - With two or three engines per tile the next window's capture overwrites
+       the buffer before the engine reads it, whatever the input.
+     - serious
+     - The RTL accepts four and five engines and stops elaboration below four.
+     - ``make test-e3``, ``make test-e5``
+   * - R4
+     - A short core reset in mid-traffic let LLRs from before the reset out after
+       it.
+     - serious
+     - Every cycle before the end of a core reset counts as not accepted, through
+       the reset-cleared accepted-flag shift register.
+     - ``test=core_reset``
+   * - R5
+     - With synchronous resets behind synchronizers, inputs at the first edges
+       after the pin falls are still taken and ``reg_ack`` can still rise.
+     - minor
+     - The interface states the reset edges (``A+2`` to ``B+1``) and the shortest
+       pulse.
+     - ``test=core_reset``, ``test=reg_reset``
+   * - R6
+     - The top's west strip was sized for 12,000 cells where 30,000 are
+       estimated.
+     - serious
+     - The strip is sized from the first synthesis of the top.
+     - floorplan check on the placed top
+   * - R7
+     - One branch-metric stage (subtract, square, saturate) does not fit 847 ps
+       at SS.
+     - minor
+     - Registered capture read and two branch-metric stages.
+     - placed timing of the tile
+   * - R8
+     - Pairs grouped by bank made the bank multiplexer cross the macro row.
+     - minor
+     - Macros grouped by bit field: each half's pair faces its own channel with
+       its multiplexer and read-stage register.
+     - tile placement and global route, floorplan check of orientations
+   * - R9
+     - The filter output saturates for full-scale outer symbols.
+     - minor
+     - The interface states the largest input scale, and the model saturates as
+       the RTL does.
+     - ``test=scale``
+   * - R10
+     - The bank turnaround was given as eight cycles.
+     - minor
+     - Recomputed from the schedule.
+     - assertion in the tile that no pair is read and written in one cycle
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The block takes 21.258 GBd and receives 21.25, so about one cycle in 2,700
+       is empty. An empty cycle beside a window edge turned its warm-up into hold
+       steps. With ``c = 32`` and levels of 14 and 42 the squared distance between
+       two competing symbols fell from 980 to 196, and a model that followed the
+       plan agreed, so no test failed.
+     - serious
+     - The warm-ups take the nearest eight accepted samples on each side, the
+       trailing ones from cycles up to 48 cycles after the window.
+     - ``test=gaps``
+   * - S2
+     - The LLR sign, the Gray map, the bit order in a lane and the metric shift
+       were not defined, so RTL and model could agree and still hand the FEC
+       decoder inverted or swapped LLRs. A shift of 8 turns a level error of 28
+       into a metric of 3.
+     - serious
+     - The plan fixes the Gray map, the sign (positive favours 0), the order
+       (``b1`` in the upper six bits) and a shift of 4.
+     - ``test=snr``
