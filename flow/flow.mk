@@ -56,6 +56,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 write_def = DB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) flow/common/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
+# Wall time of each step of a stage, from the flow's logs
+stage_time = grep -H "^Elapsed time" $(abspath build/$(1)/orfs/logs/asap7/$(1)/base)/$(2)*.log > $(3)/elapsed.txt || true
+
 # TILE
 TILE_DIR      := build/mlse_tile
 TILE_RESULTS  := $(TILE_DIR)/orfs/results/asap7/mlse_tile/base
@@ -95,27 +98,67 @@ $(TILE_PLACE_STAMP): | $(TILE_FLOOR_STAMP)
 	$(call write_def,$(TILE_RESULTS)/3_place.odb,$(TILE_DIR)/place/mlse_tile.def)
 	touch $@
 
-# Timing views and abstract of the placed tile, for the top
+TILE_CTS_STAMP   := $(TILE_DIR)/cts/stamp.$(call hash_of,$(TILE_PLACE_STAMP) flow/mlse_tile/clock_tree.mk \
+	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl $(TILE_SDC))
+TILE_GRT_STAMP   := $(TILE_DIR)/grt/stamp.$(call hash_of,$(TILE_CTS_STAMP) flow/mlse_tile/route.mk)
+TILE_ROUTE_STAMP := $(TILE_DIR)/route/stamp.$(call hash_of,$(TILE_GRT_STAMP))
+TILE_FINAL_STAMP := $(TILE_DIR)/final/stamp.$(call hash_of,$(TILE_ROUTE_STAMP))
+
+cts-tile: $(TILE_CTS_STAMP)
+grt-tile: $(TILE_GRT_STAMP)
+route-tile: $(TILE_ROUTE_STAMP)
+final-tile: $(TILE_FINAL_STAMP)
+
+$(TILE_CTS_STAMP): | $(TILE_PLACE_STAMP)
+	rm -rf $(TILE_DIR)/cts $(TILE_DIR)/grt $(TILE_DIR)/route $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/cts
+	$(call orfs,mlse_tile) clean_cts clean_route do-cts
+	$(call write_def,$(TILE_RESULTS)/4_cts.odb,$(TILE_DIR)/cts/mlse_tile.def)
+	$(call stage_time,mlse_tile,4_1_cts,$(TILE_DIR)/cts)
+	touch $@
+
+$(TILE_GRT_STAMP): | $(TILE_CTS_STAMP)
+	rm -rf $(TILE_DIR)/grt $(TILE_DIR)/route $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/grt
+	$(call orfs,mlse_tile) clean_route do-5_1_grt
+	$(call stage_time,mlse_tile,5_1_grt,$(TILE_DIR)/grt)
+	touch $@
+
+$(TILE_ROUTE_STAMP): | $(TILE_GRT_STAMP)
+	rm -rf $(TILE_DIR)/route $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/route
+	$(call orfs,mlse_tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TILE_RESULTS)/5_route.odb,$(TILE_DIR)/route/mlse_tile.def)
+	$(call stage_time,mlse_tile,5_2_route,$(TILE_DIR)/route)
+	touch $@
+
+$(TILE_FINAL_STAMP): | $(TILE_ROUTE_STAMP)
+	rm -rf $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/final
+	$(call orfs,mlse_tile) do-finish do-gds
+	cp $(TILE_RESULTS)/6_final.def $(TILE_DIR)/final/mlse_tile.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_DIR)/final/mlse_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_DIR)/final/mlse_tile.v
+	touch $@
+
+# Timing views and abstract of the routed tile, for the top. Each corner is
+# written in a session of its own.
 TILE_VIEWS       := $(TILE_DIR)/views
-TILE_VIEW_STAMP  := $(TILE_VIEWS)/stamp.$(call hash_of,$(TILE_PLACE_STAMP) flow/common/abstract.tcl $(TILE_SDC))
-view = TIMING_VIEW=1 TIMING_LIBS="$(call corner_libs,$(2)) $(MACRO_LIB)" DB_FILE=$(TILE_RESULTS)/3_place.odb \
+TILE_VIEW_STAMP  := $(TILE_VIEWS)/stamp.$(call hash_of,$(TILE_FINAL_STAMP) flow/common/abstract.tcl $(TILE_SDC))
+view = TIMING_VIEW=1 TIMING_LIBS="$(call corner_libs,$(2)) $(MACRO_LIB)" DB_FILE=$(TILE_RESULTS)/6_final.odb \
 	SDC_FILE=$(TILE_SDC) KIT_DIR=$(KIT_DIR) VIEW_NAME=mlse_tile VIEW_LIB=$(TILE_VIEWS)/mlse_tile_$(1).lib $(3) \
 	$(PNR_RUN) flow/common/abstract.tcl > $(TILE_VIEWS)/$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/$(1).log; exit 1; }
 
 views-tile: $(TILE_VIEW_STAMP)
 
-$(TILE_VIEW_STAMP): | $(TILE_PLACE_STAMP)
+$(TILE_VIEW_STAMP): | $(TILE_FINAL_STAMP)
 	rm -rf $(TILE_VIEWS) && mkdir -p $(TILE_VIEWS)
 	$(call view,slow,SS,VIEW_LEF=$(TILE_VIEWS)/mlse_tile.lef)
 	$(call view,typ,TT)
 	$(call view,fast,FF)
 	touch $@
 
-.PHONY: kit synth-tile place-tile views-tile
+.PHONY: kit synth-tile place-tile cts-tile grt-tile route-tile final-tile views-tile
 
 # REPORTS AND PICTURES
 SLOW_TIMING_LIBS = $(SS_CELL_LIBS) $(MACRO_LIB)
-report_timing = TIMING_LIBS="$(SLOW_TIMING_LIBS) $(3)" DB_FILE=$(1) SDC_FILE=$(2) KIT_DIR=$(KIT_DIR) \
+report_timing = TIMING_LIBS="$(or $(5),$(SLOW_TIMING_LIBS)) $(3)" DB_FILE=$(1) SDC_FILE=$(2) KIT_DIR=$(KIT_DIR) $(6) \
 	$(PNR_RUN) flow/common/report_timing.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 picture = PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(3)" DEF_FILE=$(1) PICTURE_FILE=$(2) \
 	PICTURE_RESOLUTION=$(or $(4),0.1) $(VIEWER_RUN) flow/common/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
@@ -124,10 +167,16 @@ timing-tile: $(TILE_PLACE_STAMP)
 	$(call report_timing,$(TILE_RESULTS)/3_place.odb,$(TILE_SDC),,$(TILE_DIR)/place/timing.rpt)
 	grep -A2 "worst slack\|tns" $(TILE_DIR)/place/timing.rpt | head -12
 
+# The routed tile at both corners, each in a session of its own
+timing-tile-final: $(TILE_FINAL_STAMP)
+	$(call report_timing,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC),,$(TILE_DIR)/final/timing_slow.rpt,,TIMING_ROUTED=1)
+	$(call report_timing,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC),$(MACRO_LIB),$(TILE_DIR)/final/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1)
+	grep -h -A1 "worst slack\|tns" $(TILE_DIR)/final/timing_slow.rpt $(TILE_DIR)/final/timing_fast.rpt | grep -v "^--"
+
 picture-tile: $(TILE_PLACE_STAMP)
 	$(call picture,$(TILE_DIR)/place/mlse_tile.def,$(TILE_DIR)/place/mlse_tile.png)
 
-.PHONY: timing-tile picture-tile
+.PHONY: timing-tile timing-tile-final picture-tile
 
 # TOP
 TOP_DIR      := build/nebo_mlse

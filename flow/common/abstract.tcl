@@ -6,7 +6,10 @@ foreach lib $::env(TIMING_LIBS) {
 read_db $::env(DB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(KIT_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# The routed tile is extracted and timed with its clock tree.
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)

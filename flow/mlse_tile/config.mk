@@ -48,3 +48,7 @@ export SKIP_REPORT_METRICS    = 1
 # MACRO QUERY
 export MACRO_ENGINE_REGEX = g_engine\[([0-9]+)\]
 export MACRO_SLOTS        = A0 *u_bank0_low* B0 *u_bank1_low* A1 *u_bank0_high* B1 *u_bank1_high*
+
+# LATER STAGES
+include $(FLOW_DIR)/clock_tree.mk
+include $(FLOW_DIR)/route.mk
