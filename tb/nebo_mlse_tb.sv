@@ -568,6 +568,25 @@ module nebo_mlse_tb;
     clk_cycles(latency + 8);
   endtask
 
+  // Core reset of `length` edges with a CTRL write sampled inside it, so that
+  // acceptance resumes within a few cycles of its end
+  task automatic held_reset(int length);
+    logic [31:0] data;
+    gap_plan.delete();
+    fork
+      core_reset(length);
+      begin
+        clk_cycles(5);
+        reg_raise(1'b1, ADDR_CTRL, 1);
+      end
+    join
+    request_edge = reg_edge_count;
+    reg_wait_ack(4, data);
+    apply_write(ADDR_CTRL, 1);
+    reg_drop();
+    reg_wait_release(3);
+  endtask
+
   // RUN FRAME
   task automatic start_run();
     logic [31:0] data;
@@ -677,6 +696,7 @@ module nebo_mlse_tb;
 
   task automatic run_core_reset();
     int lengths [3] = '{1, 2, 20};
+    int held_lengths [3] = '{60, 77, 95};
     symbol_step = 14;
     post_q6 = 0;
     noise_span = 240;
@@ -691,21 +711,10 @@ module nebo_mlse_tb;
     end
 
     // a CTRL write held over a long reset, served in the first cycles after it
-    fork
-      core_reset(60);
-      begin
-        clk_cycles(5);
-        reg_raise(1'b1, ADDR_CTRL, 1);
-      end
-    join
-    begin
-      logic [31:0] data;
-      reg_wait_ack(4, data);
-      apply_write(ADDR_CTRL, 1);
-      reg_drop();
-      reg_wait_release(3);
+    foreach (held_lengths[i]) begin
+      held_reset(held_lengths[i]);
+      clk_cycles(200);
     end
-    clk_cycles(200);
 
     // a read raised in the reg_clk cycle in which a reset ends
     core_reset(20);
@@ -989,6 +998,40 @@ module nebo_mlse_tb;
     clk_cycles(100);
   endtask
 
+  task automatic run_random();
+    int lengths [10] = '{1, 1, 1, 2, 3, 5, 47, 48, 49, 60};
+    int base, cycle;
+    setup_t setup;
+    for (int round = 0; round < 4; round++) begin
+      symbol_step = 8 + random_below(8);
+      post_q6 = random_below(33) - 8;
+      noise_span = 150 + random_below(250);
+      setup = channel_setup(symbol_step, post_q6, random_below(81) - 40);
+      for (int i = 0; i < 16; i++) begin
+        if (random_below(4) == 0) setup.level_regs[8*i +: 7] += 7'(random_below(9) - 4);
+      end
+      reg_setup(setup);
+      enable_quiet();
+      traffic_on = 1;
+
+      // gaps of random length and place
+      base = epoch.cycles() + 2;
+      cycle = base;
+      while (cycle < base + 400) begin
+        cycle += 3 + random_below(40);
+        plan_gap(cycle, lengths[random_below(10)]);
+      end
+      wait_cycle(base + 400);
+
+      if (round % 2 == 1) begin
+        held_reset(60 + random_below(64));
+        clk_cycles(250);
+      end
+      traffic_on = 0;
+      disable_and_drain();
+    end
+  endtask
+
   initial begin
     start_run();
     case (test_name)
@@ -1001,6 +1044,7 @@ module nebo_mlse_tb;
       "enable": run_enable();
       "filter": run_filter();
       "snr": run_snr();
+      "random": run_random();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
