@@ -1,0 +1,48 @@
+# Own checks of the layout netlists, beside sign-off. Included after
+# flow/flow.mk, whose paths and tool commands they use.
+
+# SCAN SHIFT
+# SCAN_STAGE names the database the netlists are written from (6_final once
+# the levels are routed).
+SCAN_STAGE ?= 3_place
+
+scan_env = PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) KIT_DIR=$(KIT_DIR) \
+	TILE_DB=$(TILE_RESULTS)/$(SCAN_STAGE).odb TOP_DB=$(TOP_RESULTS)/$(SCAN_STAGE).odb
+
+scan-tile: $(TILE_PLACE_STAMP)
+	$(scan_env) scripts/scan_shift.sh tile
+
+scan-top: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
+	$(scan_env) scripts/scan_shift.sh top
+
+# FLAT TIMING
+# FLAT_STAGE names the databases of both levels, as SCAN_STAGE does. The
+# tile's timing views in TILE_VIEWS must be written from the same tile.
+FLAT_STAGE ?= 3_place
+FLAT_DIR   := build/flat_timing
+
+flat_level = TIMING_LIBS="$(SS_CELL_LIBS) $(MACRO_LIB) $(3)" DB_FILE=$(1) NETLIST_FILE=$(FLAT_DIR)/$(2).v \
+	SPEF_FILE=$(FLAT_DIR)/$(2).spef KIT_DIR=$(KIT_DIR) $(PNR_RUN) scripts/flat_level.tcl > $(FLAT_DIR)/$(2).log 2>&1 \
+	|| { tail -n 20 $(FLAT_DIR)/$(2).log; exit 1; }
+
+flat_view = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(FLAT_DIR) KIT_DIR=$(KIT_DIR) \
+	CORNER_LIBS="$(call corner_libs,$(4)) $(MACRO_LIB)" TILE_LEF=$(TILE_VIEWS)/mlse_tile.lef \
+	TILE_VIEW=$(TILE_VIEWS)/mlse_tile_$(5).lib TOP_SDC=$(TOP_SDC) \
+	$(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)_$(3).log 2>&1
+
+# Each mode and corner runs to the end, so that one failure still leaves the others' figures.
+flat_pair = { $(call flat_view,abstract,$(1),$(2),$(3),$(4)) && $(call flat_view,flat,$(1),$(2),$(3),$(4)); } \
+	|| { echo "$(1) $(2)" >> $(FLAT_DIR)/failed; tail -n 3 $(FLAT_DIR)/*_$(1)_$(2).log; }
+
+flat-timing: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(call flat_level,$(TILE_RESULTS)/$(FLAT_STAGE).odb,mlse_tile)
+	$(call flat_level,$(TOP_RESULTS)/$(FLAT_STAGE).odb,nebo_mlse,$(TILE_VIEWS)/mlse_tile_slow.lib)
+	$(call flat_pair,func,ss,SS,slow)
+	$(call flat_pair,func,ff,FF,fast)
+	$(call flat_pair,shift,ss,SS,slow)
+	$(call flat_pair,shift,ff,FF,fast)
+	grep -h "^FLAT" $(FLAT_DIR)/flat_*.log | tee $(FLAT_DIR)/summary.txt
+	test ! -f $(FLAT_DIR)/failed
+
+.PHONY: scan-tile scan-top flat-timing
