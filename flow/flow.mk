@@ -218,14 +218,60 @@ $(TOP_PLACE_STAMP): | $(TOP_FLOOR_STAMP)
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$(TOP_DIR)/place/nebo_mlse.def)
 	touch $@
 
+TOP_CTS_STAMP   := $(TOP_DIR)/cts/stamp.$(call hash_of,$(TOP_PLACE_STAMP) flow/nebo_mlse/clock_tree.mk \
+	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl $(TOP_SDC))
+TOP_GRT_STAMP   := $(TOP_DIR)/grt/stamp.$(call hash_of,$(TOP_CTS_STAMP) flow/nebo_mlse/route.mk)
+TOP_ROUTE_STAMP := $(TOP_DIR)/route/stamp.$(call hash_of,$(TOP_GRT_STAMP))
+TOP_FINAL_STAMP := $(TOP_DIR)/final/stamp.$(call hash_of,$(TOP_ROUTE_STAMP) flow/nebo_mlse/final_rc.tcl $(TILE_FINAL_STAMP))
+
+cts-top: $(TOP_CTS_STAMP)
+grt-top: $(TOP_GRT_STAMP)
+route-top: $(TOP_ROUTE_STAMP)
+final-top: $(TOP_FINAL_STAMP)
+
+$(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
+	rm -rf $(TOP_DIR)/cts $(TOP_DIR)/grt $(TOP_DIR)/route $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/cts
+	$(call orfs,nebo_mlse) clean_cts clean_route do-cts
+	$(call write_def,$(TOP_RESULTS)/4_cts.odb,$(TOP_DIR)/cts/nebo_mlse.def)
+	$(call stage_time,nebo_mlse,4_1_cts,$(TOP_DIR)/cts)
+	touch $@
+
+$(TOP_GRT_STAMP): | $(TOP_CTS_STAMP)
+	rm -rf $(TOP_DIR)/grt $(TOP_DIR)/route $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/grt
+	$(call orfs,nebo_mlse) clean_route do-5_1_grt
+	$(call stage_time,nebo_mlse,5_1_grt,$(TOP_DIR)/grt)
+	touch $@
+
+$(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
+	rm -rf $(TOP_DIR)/route $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/route
+	$(call orfs,nebo_mlse) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(TOP_RESULTS)/5_route.odb,$(TOP_DIR)/route/nebo_mlse.def)
+	$(call stage_time,nebo_mlse,5_2_route,$(TOP_DIR)/route)
+	touch $@
+
+# The tile's GDS is merged into the top's.
+$(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP) $(TILE_FINAL_STAMP)
+	rm -rf $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/final
+	$(call orfs,nebo_mlse) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/nebo_mlse.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/nebo_mlse.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/nebo_mlse.v
+	touch $@
+
 timing-top: $(TOP_PLACE_STAMP)
 	$(call report_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,$(TOP_DIR)/place/timing.rpt)
 	grep -A2 "worst slack\|tns" $(TOP_DIR)/place/timing.rpt | head -12
 
+# The routed top at both corners, with the tile's views of each corner
+timing-top-final: $(TOP_FINAL_STAMP)
+	$(call report_timing,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,$(TOP_DIR)/final/timing_slow.rpt,,TIMING_ROUTED=1)
+	$(call report_timing,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(MACRO_LIB) $(TILE_VIEWS)/mlse_tile_fast.lib,$(TOP_DIR)/final/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1)
+	grep -h -A1 "worst slack\|tns" $(TOP_DIR)/final/timing_slow.rpt $(TOP_DIR)/final/timing_fast.rpt | grep -v "^--"
+
 picture-top: $(TOP_PLACE_STAMP)
 	$(call picture,$(TOP_DIR)/place/nebo_mlse.def,$(TOP_DIR)/place/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
 
-.PHONY: synth-top place-top timing-top picture-top
+.PHONY: synth-top place-top cts-top grt-top route-top final-top timing-top timing-top-final picture-top
 
 # SIGN-OFF BEFORE ROUTING
 early-tile: $(TILE_PLACE_STAMP)

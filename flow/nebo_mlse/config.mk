@@ -47,3 +47,7 @@ export SKIP_REPORT_METRICS    = 1
 
 # TILE QUERY
 export TILE_INSTANCE_REGEX = g_tile\[([0-9]+)\]\.u_tile
+
+# LATER STAGES
+include $(FLOW_DIR)/clock_tree.mk
+include $(FLOW_DIR)/route.mk

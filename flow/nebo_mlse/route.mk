@@ -1,0 +1,16 @@
+# GLOBAL ROUTE
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FILL
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# FINAL
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis of the final report.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+
+# GDS
+export ADDITIONAL_GDS = $(ROOT_DIR)/build/mlse_tile/final/mlse_tile.gds
