@@ -1,25 +1,27 @@
 # Own checks of the layout netlists, beside sign-off. Included after
 # flow/flow.mk, whose paths and tool commands they use.
 
+# SCAN_STAGE and FLAT_STAGE name the databases that the netlists are written
+# from: 6_final, or 3_place for a placed level.
+SCAN_STAGE ?= 6_final
+FLAT_STAGE ?= 6_final
+
+stage_stamp = $(if $(filter 3_place,$(1)),$($(2)_PLACE_STAMP),$($(2)_FINAL_STAMP))
+
 # SCAN SHIFT
-# SCAN_STAGE names the database the netlists are written from (6_final once
-# the levels are routed).
-SCAN_STAGE ?= 3_place
 
 scan_env = PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) KIT_DIR=$(KIT_DIR) \
 	TILE_DB=$(TILE_RESULTS)/$(SCAN_STAGE).odb TOP_DB=$(TOP_RESULTS)/$(SCAN_STAGE).odb
 
-scan-tile: $(TILE_PLACE_STAMP)
+scan-tile: $(call stage_stamp,$(SCAN_STAGE),TILE)
 	$(scan_env) scripts/scan_shift.sh tile
 
-scan-top: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
+scan-top: $(call stage_stamp,$(SCAN_STAGE),TILE) $(call stage_stamp,$(SCAN_STAGE),TOP)
 	$(scan_env) scripts/scan_shift.sh top
 
 # FLAT TIMING
-# FLAT_STAGE names the databases of both levels, as SCAN_STAGE does. The
-# tile's timing views in TILE_VIEWS must be written from the same tile.
-FLAT_STAGE ?= 3_place
-FLAT_DIR   := build/flat_timing
+# The tile's timing views must come from the same tile database.
+FLAT_DIR := build/flat_timing
 
 flat_level = TIMING_LIBS="$(SS_CELL_LIBS) $(MACRO_LIB) $(3)" DB_FILE=$(1) NETLIST_FILE=$(FLAT_DIR)/$(2).v \
 	SPEF_FILE=$(FLAT_DIR)/$(2).spef KIT_DIR=$(KIT_DIR) $(PNR_RUN) scripts/flat_level.tcl > $(FLAT_DIR)/$(2).log 2>&1 \
@@ -34,7 +36,7 @@ flat_view = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(FLAT_DIR) 
 flat_pair = { $(call flat_view,abstract,$(1),$(2),$(3),$(4)) && $(call flat_view,flat,$(1),$(2),$(3),$(4)); } \
 	|| { echo "$(1) $(2)" >> $(FLAT_DIR)/failed; tail -n 3 $(FLAT_DIR)/*_$(1)_$(2).log; }
 
-flat-timing: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
+flat-timing: $(call stage_stamp,$(FLAT_STAGE),TILE) $(call stage_stamp,$(FLAT_STAGE),TOP) $(TILE_VIEW_STAMP)
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	$(call flat_level,$(TILE_RESULTS)/$(FLAT_STAGE).odb,mlse_tile)
 	$(call flat_level,$(TOP_RESULTS)/$(FLAT_STAGE).odb,nebo_mlse,$(TILE_VIEWS)/mlse_tile_slow.lib)

@@ -85,8 +85,26 @@ set top_source [string trim [read [open $top_spef.source]]]
 if {$top_source eq "extracted"} {
     set ::clock_tree_built 1
 }
+
+# Sign-off times the top with the tiles as macros, so its port budgets count
+# from the mean clock arrival at the top's own registers. In the flat view
+# all_registers would also give the tiles' registers, which arrive later, so
+# it leaves them out while the SDC is read.
+if {$view eq "flat"} {
+    rename all_registers all_registers_of_design
+    proc all_registers {args} {
+        lmap pin [all_registers_of_design {*}$args] {
+            if {[string match g_tile_*_u_tile/* [get_full_name $pin]]} continue
+            set pin
+        }
+    }
+}
 set ::env(SIGNOFF_MODE) $mode
 read_sdc [need TOP_SDC]
+if {$view eq "flat"} {
+    rename all_registers ""
+    rename all_registers_of_design all_registers
+}
 if {$top_source eq "extracted"} {
     set_propagated_clock [all_clocks]
 }
