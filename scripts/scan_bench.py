@@ -177,6 +177,9 @@ def write_models(path, masters, units, flop_delay):
         if kind_body is None:
             raise TraceError(f"no model for cell {master}")
         body = kind_body[1].replace(model_name(master), master, 1)
+        # A flop whose clock passes more zero-delay buffers or a clock gate
+        # than its neighbour's would take the new value. A small delay on
+        # every flop output keeps shifting independent of event order.
         if SCAN_FLOP.match(master) or PLAIN_FLOP.match(master):
             body = re.sub(r"\bbuf\s*\((\s*QN?\s*,)", rf"buf #({flop_delay}) (\1", body)
         lines.append(body)
@@ -356,6 +359,7 @@ module scan_shift_tb;
 
   initial begin
     int failed;
+    string note;
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9e3779b9 ^ ({seed} * 32'h01000193) ^ (chain * 32'h85ebca6b);
       errors[chain] = 0;
@@ -384,9 +388,9 @@ module scan_shift_tb;
     // RESULT
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      note = errors[chain] ? $sformatf(", first at cycle %0d", first_error[chain]) : "";
       $display("chain %0d: %0d flops, %s, %0d bits compared, %0d wrong%s", chain, LENGTH[chain],
-               INVERT[chain] ? "inverting" : "not inverting", checked[chain], errors[chain],
-               errors[chain] ? $sformatf(", first at cycle %0d", first_error[chain]) : "");
+               INVERT[chain] ? "inverting" : "not inverting", checked[chain], errors[chain], note);
       if (errors[chain] || checked[chain] < LENGTH[chain]) failed++;
     end
     if (failed) $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
