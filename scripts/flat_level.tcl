@@ -1,4 +1,3 @@
-# A level's netlist and parasitics for flat timing, from its layout database.
 foreach name {DB_FILE NETLIST_FILE SPEF_FILE KIT_DIR TIMING_LIBS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 61 "$name is not set"

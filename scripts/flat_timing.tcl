@@ -1,8 +1,4 @@
-# Timing of the top with its six tiles, in one mode and at one corner. The
-# flat view links the tile's own netlist under every copy, each with its own
-# parasitics. The abstract view times the top as placement and routing saw
-# it, through the tile's timing view. Both sort the worst path to every
-# endpoint by the levels at its two ends.
+# INPUTS
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FLAT FAIL: $name is not set"
@@ -237,8 +233,27 @@ if {$view eq "flat"} {
             puts [format "FLAT %-5s %-6s %-5s %-26s %9.1f %9s %8s" $mode $corner $check $class $flat - -]
         }
     }
-    if {$negative} {
-        puts "FLAT FAIL: $mode $corner, $negative groups with negative slack"
+
+    # Every chain signal crosses from each tile to the next, so those groups
+    # must exist, and so must every group that the view timed.
+    set missing 0
+    for {set tile 0} {$tile < 5} {incr tile} {
+        foreach delay {max min} {
+            set key [list $delay "g_tile_$tile->g_tile_[expr {$tile + 1}]"]
+            if {![dict exists $worst $key]} {
+                puts "FLAT $mode $corner: no timed path from tile $tile to tile [expr {$tile + 1}] ($delay)"
+                incr missing
+            }
+        }
+    }
+    foreach key [dict keys $seen] {
+        if {![dict exists $worst $key]} {
+            puts "FLAT $mode $corner: [lindex $key 1] ([lindex $key 0]) is timed in the view only"
+            incr missing
+        }
+    }
+    if {$negative || $missing} {
+        puts "FLAT FAIL: $mode $corner, $negative groups with negative slack, $missing groups missing"
         exit 1
     }
     puts "FLAT PASS: $mode $corner, $top_source parasitics"
