@@ -11,6 +11,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(SL|SRAM|L|R)$")
 
 
@@ -218,6 +219,7 @@ class Level:
                     for net in pins.get(pin, []):
                         self.drivers[net] = ("cell", name, pin)
         self.chains = {}
+        self.roots = {}
 
     def pin_net(self, instance, pin, bit=None):
         master, pins = self.module.instances[instance]
@@ -279,6 +281,50 @@ class Level:
         elements.reverse()
         return {"elements": elements, "length": length, "parity": parity}
 
+    def clock_root(self, net):
+        """The input port that clocks a net, through buffers, inverters and clock gates."""
+        path = []
+        while net not in self.roots:
+            if net in path:
+                raise TraceError(f"{self.module.name}: loop on clock net {net}")
+            path.append(net)
+            driver = self.drivers.get(net)
+            if driver is None:
+                raise TraceError(f"{self.module.name}: clock net {net} has no driver")
+            if driver[0] == "port":
+                self.roots[net] = driver[1]
+                break
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            if driver[0] == "cell":
+                _, instance, pin = driver
+                master = self.module.instances[instance][0]
+                if BUFFER.match(master) or INVERTER.match(master):
+                    net = self.pin_net(instance, "A")
+                    continue
+                if CLOCK_GATE.match(master) and pin == "GCLK":
+                    net = self.pin_net(instance, "CLK")
+                    continue
+            raise TraceError(f"{self.module.name}: clock net {net} is driven by {driver[1:]}")
+        root = self.roots[net]
+        for step in path:
+            self.roots[step] = root
+        return root
+
+    def chain_clocks(self, chain):
+        clocks = set()
+        for name, index in self.chains[chain]["elements"]:
+            if index is None:
+                clocks.add(self.clock_root(self.pin_net(name, "CLK")))
+                continue
+            block = self.blocks[self.module.instances[name][0]]
+            port = block.chains[index]["clock"]
+            clocks.add(self.clock_root(self.pin_net(name, port)))
+        if len(clocks) != 1:
+            raise TraceError(f"{self.module.name} chain {chain}: flops of {len(clocks)} clocks ({', '.join(sorted(clocks))})")
+        return clocks.pop()
+
     def trace_all(self, chains):
         flops = {name for name, (master, _) in self.module.instances.items() if SCAN_FLOP.match(master)}
         plain = sorted(name for name, (master, _) in self.module.instances.items() if PLAIN_FLOP.match(master))
@@ -292,6 +338,8 @@ class Level:
         missing = flops - set(on_chains)
         if twice or missing:
             raise TraceError(f"{self.module.name}: {len(missing)} scan flops off the chains, {twice} on two")
+        for chain in range(chains):
+            self.chains[chain]["clock"] = self.chain_clocks(chain)
         for name, (master, _) in self.module.instances.items():
             if master not in self.blocks:
                 continue
@@ -411,6 +459,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="NAME=CHAINS of a hardened block")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--chain-clock", action="append", default=[],
+                        help="CHAIN=PORT of a chain on another clock than the first --clock")
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
@@ -438,7 +488,7 @@ def main():
             flops = block.trace_all(int(chains))
             print(f"{name}: {flops} scan flops on {chains} chains")
             for chain, result in sorted(block.chains.items()):
-                print(f"  {name} chain {chain}: {result['length']} flops, parity {result['parity']}")
+                print(f"  {name} chain {chain}: {result['length']} flops, parity {result['parity']}, clock {result['clock']}")
             blocks[name] = block
 
         if args.top not in modules:
@@ -451,7 +501,13 @@ def main():
         print(f"{args.top}: {flops} scan flops of its own, {passed} blocks, {total} flops on {args.chains} chains")
         for chain, result in sorted(top.chains.items()):
             own = sum(1 for _, index in result["elements"] if index is None)
-            print(f"  {args.top} chain {chain}: {result['length']} flops ({own} own), parity {result['parity']}")
+            print(f"  {args.top} chain {chain}: {result['length']} flops ({own} own), parity {result['parity']}, clock {result['clock']}")
+
+        expected = {int(chain): port for chain, port in (entry.split("=") for entry in args.chain_clock)}
+        for chain, result in sorted(top.chains.items()):
+            if result["clock"] != expected.get(chain, args.clock[0]):
+                raise TraceError(f"{args.top} chain {chain}: clocked by {result['clock']}, "
+                                 f"not {expected.get(chain, args.clock[0])}")
 
         with open(out / "chains.txt", "w") as listing:
             for chain, result in sorted(top.chains.items()):

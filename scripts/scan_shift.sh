@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 level=${1:-}
 case "$level" in
   tile) top=mlse_tile; chains=16; clocks="--clock clk"; blocks=() ;;
-  top) top=nebo_mlse; chains=17; clocks="--clock clk --clock reg_clk"; blocks=(--block mlse_tile=16) ;;
+  top) top=nebo_mlse; chains=17; clocks="--clock clk --clock reg_clk --chain-clock 16=reg_clk"; blocks=(--block mlse_tile=16) ;;
   *) echo "usage: $0 tile|top" >&2; exit 2 ;;
 esac
 
