@@ -22,8 +22,9 @@ How it runs
 - The worst path to every endpoint that leaves a tile, enters a tile, starts
   at an input or ends at an output is grouped by the level at each end: a tile,
   the top's own logic or a port. The flat run prints its groups beside the
-  abstract run's and fails on negative slack in any group, or anywhere in the
-  design.
+  abstract run's. It fails on negative slack in any group or anywhere in the
+  design, and on a group that has no path in the flat view although the view
+  timed it, or that joins two neighbouring tiles.
 
 The run takes 24 s on 4 threads for both levels and all eight timing
 sessions. Reports of each group's worst path are in ``build/flat_timing``.

@@ -21,6 +21,9 @@ How the check works
   an open pin or another input port fails the trace, as does a scan flop that
   lies on no chain or on two. A chain's length is its count of flops, and it
   inverts when its flops and inverters together are odd.
+- The clock pin of every flop is traced back through the tree's buffers and
+  clock gates to its port. All flops of a chain must share one clock:
+  ``reg_clk`` for top chain 16 and ``clk`` for every other chain.
 - The testbench holds ``scan_en`` high, drives ``clk`` and ``reg_clk`` from
   one 10 ns clock and ties the other inputs low. It shifts a pseudo-random
   stream into every chain for twice the longest chain plus four cycles. From
@@ -64,10 +67,11 @@ has an odd number of inverters, so exactly the chains of odd length invert.
 Broken chains
 -------------
 
-We ran the script once on each of four netlists that were edited by hand to
-break one chain (``TILE_NETLIST`` and ``TOP_NETLIST`` take a netlist in place
-of the database). The flop is ``g_engine[3].u_engine.u_reversal.entry[28][0]``,
-the 239th of tile chain 5, behind a clock gate.
+We ran the script once on each of five netlists that were edited by hand to
+spoil one chain (``TILE_NETLIST`` and ``TOP_NETLIST`` take a netlist in place
+of the database). The flop of the first three is
+``g_engine[3].u_engine.u_reversal.entry[28][0]``, the 239th of tile chain 5,
+behind a clock gate.
 
 ===============================================  ==================================================
 Bad input                                        Result
@@ -79,6 +83,9 @@ the same tile under the routed top               FAIL in simulation: chain 5, 1,
 routed tile, the flop's ``SI`` left open         FAIL in the trace: ``SI`` is not connected
 routed top, ``scan_in[3]`` and ``scan_in[4]``    FAIL in the trace: chain 3 reaches input
 of tile 2 swapped                                ``scan_in[4]``, not ``scan_in[3]``
+routed top, ``CLK`` of                           FAIL in the trace: chain 3 has flops of
+``u_input_stage.data[48]`` (chain 3) on          2 clocks (clk, reg_clk)
+``reg_clk``
 ===============================================  ==================================================
 
 The first case passes the trace, because ``SI`` and ``QN`` are intact, and
