@@ -20,7 +20,7 @@ set folder [need FLAT_DIR]
 set kit [need KIT_DIR]
 set top_netlist $folder/nebo_mlse.v
 set top_spef $folder/nebo_mlse.spef
-foreach path [list $top_netlist $top_spef] {
+foreach path [list $top_netlist $top_spef $top_spef.source] {
     if {![file exists $path]} {
         puts "FLAT FAIL: no $path"
         exit 1

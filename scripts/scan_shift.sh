@@ -1,5 +1,4 @@
 #!/bin/bash
-# Shift a pseudo-random pattern through every scan chain of a layout netlist.
 # Usage: scripts/scan_shift.sh tile|top
 set -euo pipefail
 cd "$(dirname "$0")/.."
