@@ -5,6 +5,7 @@ JOBS    ?= 8
 
 include flow/flow.mk
 include tests/tests.mk
+include scripts/checks.mk
 
 help:
 	@echo "make ci            what CI runs: bench, mutants, own tests, flow, early sign-off, checks, equivalence"
@@ -12,6 +13,7 @@ help:
 	@echo "make mutants       sign-off's mutant check on the top's bench"
 	@echo "make tests         the project's own simulations (engine counts, four-state reset)"
 	@echo "make place         both levels synthesized and placed"
+	@echo "make route         both levels routed to GDS"
 	@echo "make signoff       every level rebuilt and signed off"
 
 # FUNCTION
@@ -25,6 +27,8 @@ mutants:
 # LAYOUT
 place: place-tile place-top
 
+route: final-tile final-top
+
 early: early-tile early-top
 
 checks: check-floorplan check-macros
@@ -32,7 +36,7 @@ checks: check-floorplan check-macros
 equivalence: eq-tile eq-top
 
 # CI
-CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop place-tile place-top early-tile early-top checks eq-tile eq-top
+CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top early-tile early-top checks eq-tile eq-top scan-tile scan-top flat-timing
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -44,4 +48,4 @@ signoff: place views-tile
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS)
 
-.PHONY: help bench mutants place early checks equivalence ci-steps ci signoff
+.PHONY: help bench mutants place route early checks equivalence ci-steps ci signoff
