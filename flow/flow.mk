@@ -294,22 +294,24 @@ check-floorplan: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
 
 # WITHDRAWN MACRO
 # Every netlist and layout that the flow has made so far.
-check-macros: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
+check-macros: $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
 	$(PYTHON) scripts/check_macros.py $(TILE_DIR)/synth/mlse_tile.v $(TILE_DIR)/floorplan/mlse_tile.def \
 		$(TILE_DIR)/place/mlse_tile.def $(TOP_DIR)/synth/nebo_mlse.v $(TOP_DIR)/floorplan/nebo_mlse.def \
-		$(TOP_DIR)/place/nebo_mlse.def $(wildcard $(TILE_DIR)/final/*.gds $(TOP_DIR)/final/*.gds)
+		$(TOP_DIR)/place/nebo_mlse.def $(TILE_DIR)/final/mlse_tile.def $(TILE_DIR)/final/mlse_tile.v \
+		$(TILE_DIR)/final/mlse_tile.gds $(TOP_DIR)/final/nebo_mlse.def $(TOP_DIR)/final/nebo_mlse.v \
+		$(TOP_DIR)/final/nebo_mlse.gds
 
-# EQUIVALENCE OF THE PLACED NETLISTS
+# EQUIVALENCE OF THE ROUTED NETLISTS
 write_netlist = DB_FILE=$(1) NETLIST_FILE=$(2) $(PNR_RUN) flow/common/write_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 EQ_LIBS = $(SS_CELL_LIBS) $(MACRO_LIB)
 
-eq-tile: $(TILE_PLACE_STAMP)
-	$(call write_netlist,$(TILE_RESULTS)/3_place.odb,$(TILE_DIR)/place/mlse_tile.v)
-	$(call equivalence,$(TILE_DIR)/equivalence,mlse_tile,$(abspath $(TILE_DIR)/place/mlse_tile.v),$(TILE_DIR)/synth/stages,$(TILE_RTL),$(EQ_LIBS),clk,,$(THREADS))
+eq-tile: $(TILE_FINAL_STAMP)
+	$(call write_netlist,$(TILE_RESULTS)/6_final.odb,$(TILE_DIR)/final/mlse_tile_equivalence.v)
+	$(call equivalence,$(TILE_DIR)/equivalence,mlse_tile,$(abspath $(TILE_DIR)/final/mlse_tile_equivalence.v),$(TILE_DIR)/synth/stages,$(TILE_RTL),$(EQ_LIBS),clk,,$(THREADS))
 
-eq-top: $(TOP_PLACE_STAMP)
-	$(call write_netlist,$(TOP_RESULTS)/3_place.odb,$(TOP_DIR)/place/nebo_mlse.v)
-	$(call equivalence,$(TOP_DIR)/equivalence,nebo_mlse,$(abspath $(TOP_DIR)/place/nebo_mlse.v),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(EQ_LIBS) $(abspath $(TILE_VIEWS))/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
+eq-top: $(TOP_FINAL_STAMP)
+	$(call write_netlist,$(TOP_RESULTS)/6_final.odb,$(TOP_DIR)/final/nebo_mlse_equivalence.v)
+	$(call equivalence,$(TOP_DIR)/equivalence,nebo_mlse,$(abspath $(TOP_DIR)/final/nebo_mlse_equivalence.v),$(TOP_DIR)/synth/stages,$(TOP_RTL),$(EQ_LIBS) $(abspath $(TILE_VIEWS))/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
 
 .PHONY: early-tile early-top check-floorplan check-macros eq-tile eq-top
 

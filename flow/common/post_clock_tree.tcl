@@ -1,9 +1,12 @@
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# Each detached pin joins the leaf net of the buffer nearest to it among
-# those that reach the clock root through buffers alone, so no macro is
-# clocked behind a clock gate.
+# Each macro gets a leaf buffer of its own beside its clock pins, driven
+# from the net that feeds the nearest register leaf, so that it is clocked
+# with the registers. A register leaf that took the macro pins directly
+# would carry their wires too (some 25 fF a pin) and miss the slew limit.
+# Only leaves that reach the clock root through buffers alone are taken, so
+# no macro is clocked behind a clock gate.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -35,29 +38,60 @@ if {[llength $::detached_clock_pins]} {
             if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
         }
         if {!$flops || ![ungated $net $::clock_root_net]} continue
-        set box [[$driver getInst] getBBox]
-        lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set leaf [$driver getInst]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        lappend leaves [list $leaf $leaf_x $leaf_y]
     }
     if {![llength $leaves]} {
         utl::error FLW 51 "no ungated leaf of the clock tree to take the macro clock pins"
     }
+
+    set pins_of {}
     foreach entry $::detached_clock_pins {
         lassign $entry inst_name pin_name
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        lassign [$iterm getAvgXY] found x y
-        set best ""
+        dict lappend pins_of $inst_name $pin_name
+    }
+    set buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
+    set index 0
+    dict for {inst_name pin_names} $pins_of {
+        set macro [$block findInst $inst_name]
+        set sum_x 0
+        set sum_y 0
+        foreach pin_name $pin_names {
+            lassign [[$macro findITerm $pin_name] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $pin_names]}]
+        set y [expr {$sum_y / [llength $pin_names]}]
+
+        set nearest ""
         set best_distance 1e30
         foreach leaf $leaves {
-            lassign $leaf net leaf_x leaf_y
+            lassign $leaf inst leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance < $best_distance} {
-                set best $net
+                set nearest $inst
                 set best_distance $distance
             }
         }
-        $iterm connect $best
+        set parent [[$nearest findITerm A] getNet]
+
+        set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set net [odb::dbNet_create $block "clknet_macro_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach pin_name $pin_names {
+            [$macro findITerm $pin_name] connect $net
+        }
+        incr index
     }
-    utl::info FLW 52 "attached [llength $::detached_clock_pins] macro clock pins to [llength $leaves] leaf nets"
+    global_connect
+    detailed_placement
+    utl::info FLW 52 "gave $index macros a clock leaf of their own"
 }
 
 # FUNCTIONAL MODE

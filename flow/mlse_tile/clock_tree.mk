@@ -10,3 +10,4 @@ export CLOCK_DETACHED_MACROS  = fakeregfile_64x64
 export PRE_CTS_TCL            = $(ROOT_DIR)/flow/common/pre_clock_tree.tcl
 export POST_CTS_TCL           = $(ROOT_DIR)/flow/common/post_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
