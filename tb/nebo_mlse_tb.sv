@@ -587,6 +587,27 @@ module nebo_mlse_tb;
     reg_wait_release(3);
   endtask
 
+  // Short core reset placed `offset` clk cycles after the reg_clk edge that samples
+  // a CTRL write. The write is lost or served after the reset depending on where
+  // the core serves it, so CTRL is read back and acceptance resolved from out_valid.
+  task automatic reset_across_enable(int offset, int length);
+    logic [31:0] data;
+    fork
+      reg_raise(1'b1, ADDR_CTRL, 1);
+      begin
+        @(negedge reg_clk);
+        #(REG_PERIOD_NS / 2.0 + offset * period_ns);
+        core_reset(length);
+      end
+    join
+    reg_wait_ack(5, data);
+    ctrl_pending = 0;
+    reg_drop();
+    reg_wait_release(3);
+    reg_read(ADDR_CTRL, data);
+    enable_state = data[0] ? ACCEPTED : EMPTY;
+  endtask
+
   // RUN FRAME
   task automatic start_run();
     logic [31:0] data;
@@ -630,7 +651,7 @@ module nebo_mlse_tb;
 
   // RUNS
   task automatic run_workload();
-    int first, count;
+    int count;
     symbol_step = 12;
     post_q6 = 24;
     noise_span = 160;
@@ -639,7 +660,6 @@ module nebo_mlse_tb;
     traffic_on = 1;
     wait (first_valid_edge >= 0);
     clk_cycles(200);
-    first = edge_count;
     count = 0;
     repeat (1024) begin
       @(negedge clk);
@@ -716,6 +736,13 @@ module nebo_mlse_tb;
       clk_cycles(200);
     end
 
+    // short resets swept across the serving of a CTRL write
+    for (int step = 0; step < 6; step++) begin
+      reset_across_enable(2 * step - 4, 1 + step % 2);
+      clk_cycles(120);
+      if (enable_state == EMPTY) reg_write(ADDR_CTRL, 1);
+    end
+
     // a read raised in the reg_clk cycle in which a reset ends
     core_reset(20);
     reg_expect(ADDR_COEF, 0, "read right after a core reset");
@@ -724,7 +751,6 @@ module nebo_mlse_tb;
   endtask
 
   task automatic run_registers();
-    logic [31:0] data;
     logic [5:0] unused [8] = '{6'h09, 6'h0A, 6'h0C, 6'h0F, 6'h10, 6'h20, 6'h28, 6'h3F};
     setup_t setup;
 
@@ -789,7 +815,6 @@ module nebo_mlse_tb;
 
   task automatic run_enable();
     setup_t first, second;
-    logic [31:0] data;
     symbol_step = 13;
     post_q6 = 20;
     noise_span = 220;
