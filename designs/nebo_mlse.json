@@ -65,7 +65,9 @@
       "+test=registers",
       "+test=enable",
       "+test=filter",
-      "+test=snr"
+      "+test=snr",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
