@@ -56,6 +56,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 write_def = DB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) flow/common/write_def.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
+# The router's own report of the violations it left, empty when it closed
+route_clean = test ! -s $(abspath build/$(1)/orfs/reports/asap7/$(1)/base)/5_route_drc.rpt \
+	|| { echo "$(1): the router left $$(grep -c '^violation' build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt) violations"; exit 1; }
+
+# Negative slack in a timing report fails the target.
+slack_met = awk '/^worst slack/ { if ($$4 < 0) bad = 1; print FILENAME ": " $$0 } END { exit bad }' $(1)
+
 # Wall time of each step of a stage, from the flow's logs
 stage_time = grep -H "^Elapsed time" $(abspath build/$(1)/orfs/logs/asap7/$(1)/base)/$(2)*.log > $(3)/elapsed.txt || true
 
@@ -100,7 +107,7 @@ $(TILE_PLACE_STAMP): | $(TILE_FLOOR_STAMP)
 
 TILE_CTS_STAMP   := $(TILE_DIR)/cts/stamp.$(call hash_of,$(TILE_PLACE_STAMP) flow/mlse_tile/clock_tree.mk \
 	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl $(TILE_SDC))
-TILE_GRT_STAMP   := $(TILE_DIR)/grt/stamp.$(call hash_of,$(TILE_CTS_STAMP) flow/mlse_tile/route.mk)
+TILE_GRT_STAMP   := $(TILE_DIR)/grt/stamp.$(call hash_of,$(TILE_CTS_STAMP) flow/mlse_tile/route.mk flow/common/post_global_route.tcl)
 TILE_ROUTE_STAMP := $(TILE_DIR)/route/stamp.$(call hash_of,$(TILE_GRT_STAMP))
 TILE_FINAL_STAMP := $(TILE_DIR)/final/stamp.$(call hash_of,$(TILE_ROUTE_STAMP))
 
@@ -127,6 +134,7 @@ $(TILE_ROUTE_STAMP): | $(TILE_GRT_STAMP)
 	$(call orfs,mlse_tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(TILE_RESULTS)/5_route.odb,$(TILE_DIR)/route/mlse_tile.def)
 	$(call stage_time,mlse_tile,5_2_route,$(TILE_DIR)/route)
+	$(call route_clean,mlse_tile)
 	touch $@
 
 $(TILE_FINAL_STAMP): | $(TILE_ROUTE_STAMP)
@@ -171,7 +179,7 @@ timing-tile: $(TILE_PLACE_STAMP)
 timing-tile-final: $(TILE_FINAL_STAMP)
 	$(call report_timing,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC),,$(TILE_DIR)/final/timing_slow.rpt,,TIMING_ROUTED=1)
 	$(call report_timing,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC),$(MACRO_LIB),$(TILE_DIR)/final/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1)
-	grep -h -A1 "worst slack\|tns" $(TILE_DIR)/final/timing_slow.rpt $(TILE_DIR)/final/timing_fast.rpt | grep -v "^--"
+	$(call slack_met,$(TILE_DIR)/final/timing_slow.rpt $(TILE_DIR)/final/timing_fast.rpt)
 
 picture-tile: $(TILE_PLACE_STAMP)
 	$(call picture,$(TILE_DIR)/place/mlse_tile.def,$(TILE_DIR)/place/mlse_tile.png)
@@ -220,7 +228,7 @@ $(TOP_PLACE_STAMP): | $(TOP_FLOOR_STAMP)
 
 TOP_CTS_STAMP   := $(TOP_DIR)/cts/stamp.$(call hash_of,$(TOP_PLACE_STAMP) flow/nebo_mlse/clock_tree.mk \
 	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl $(TOP_SDC))
-TOP_GRT_STAMP   := $(TOP_DIR)/grt/stamp.$(call hash_of,$(TOP_CTS_STAMP) flow/nebo_mlse/route.mk)
+TOP_GRT_STAMP   := $(TOP_DIR)/grt/stamp.$(call hash_of,$(TOP_CTS_STAMP) flow/nebo_mlse/route.mk flow/common/post_global_route.tcl)
 TOP_ROUTE_STAMP := $(TOP_DIR)/route/stamp.$(call hash_of,$(TOP_GRT_STAMP))
 TOP_FINAL_STAMP := $(TOP_DIR)/final/stamp.$(call hash_of,$(TOP_ROUTE_STAMP) flow/nebo_mlse/final_rc.tcl $(TILE_FINAL_STAMP))
 
@@ -247,6 +255,7 @@ $(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
 	$(call orfs,nebo_mlse) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(TOP_RESULTS)/5_route.odb,$(TOP_DIR)/route/nebo_mlse.def)
 	$(call stage_time,nebo_mlse,5_2_route,$(TOP_DIR)/route)
+	$(call route_clean,nebo_mlse)
 	touch $@
 
 # The tile's GDS is merged into the top's.
@@ -266,7 +275,7 @@ timing-top: $(TOP_PLACE_STAMP)
 timing-top-final: $(TOP_FINAL_STAMP)
 	$(call report_timing,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,$(TOP_DIR)/final/timing_slow.rpt,,TIMING_ROUTED=1)
 	$(call report_timing,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(MACRO_LIB) $(TILE_VIEWS)/mlse_tile_fast.lib,$(TOP_DIR)/final/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1)
-	grep -h -A1 "worst slack\|tns" $(TOP_DIR)/final/timing_slow.rpt $(TOP_DIR)/final/timing_fast.rpt | grep -v "^--"
+	$(call slack_met,$(TOP_DIR)/final/timing_slow.rpt $(TOP_DIR)/final/timing_fast.rpt)
 
 picture-top: $(TOP_PLACE_STAMP)
 	$(call picture,$(TOP_DIR)/place/nebo_mlse.def,$(TOP_DIR)/place/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)

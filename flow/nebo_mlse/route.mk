@@ -1,5 +1,10 @@
 # GLOBAL ROUTE
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Slew and capacitance are repaired with a margin for what extraction adds
+# to the global-route estimate.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 10
+export POST_GLOBAL_ROUTE_TCL = $(ROOT_DIR)/flow/common/post_global_route.tcl
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
