@@ -5,6 +5,7 @@ package mlse_pkg;
   localparam int SAMPLE_BITS  = 7;
   localparam int LLR_BITS     = 6;
   localparam int TILES        = 6;
+  localparam int ENGINES      = 4;    // window engines per tile, 4 or 5
   localparam int WINDOW       = 48;
   localparam int WARMUP       = 8;
   localparam int ENTRIES      = 64;

@@ -1,9 +1,7 @@
 // Soft-output PAM4 sequence detector: input stage, filter, register port and six tiles.
 module nebo_mlse
   import mlse_pkg::*;
-#(
-  parameter int ENGINES = 4
-) (
+(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  in_valid,
@@ -193,9 +191,7 @@ module nebo_mlse
 
   // TILES
   for (genvar k = 0; k < TILES; k++) begin : g_tile
-    mlse_tile #(
-      .ENGINES (ENGINES)
-    ) u_tile (
+    mlse_tile u_tile (
       .clk              (clk),
       .tile_id          (3'(k)),
       .scan_en          (scan_en),

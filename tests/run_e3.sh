@@ -6,9 +6,10 @@ engines=${ENGINES:-3}
 work=build/tests/e3
 mkdir -p "$work"
 tests/design_files.sh > "$work/files.f"
+tests/engine_package.sh "$engines" "$work"
 
 set +e
-verilator --lint-only -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module nebo_mlse -GENGINES=$engines \
+verilator --lint-only -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module nebo_mlse \
   -f "$work/files.f" > "$work/elab.log" 2>&1
 result=$?
 set -e

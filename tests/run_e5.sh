@@ -13,8 +13,11 @@ else
   tests/design_files.sh > "$work/files.f"
 fi
 
+# The engine count is a package constant: build with a copy of the package.
+tests/engine_package.sh "$engines" "$work"
+
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module nebo_mlse_tb "-DDUT_PARAMETERS=#(.ENGINES($engines))" \
+  --top-module nebo_mlse_tb \
   -Mdir "$work/obj" -f "$work/files.f" tb/mlse_model_pkg.sv tb/nebo_mlse_tb.sv > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; echo "e$engines: build failed"; exit 1; }
 

@@ -1,9 +1,7 @@
 // Hardened tile: chain registers, frame schedule, warm-up history and the window engines.
 module mlse_tile
   import mlse_pkg::*;
-#(
-  parameter int ENGINES = 4
-) (
+(
   input  logic         clk,
   input  logic [2:0]   tile_id,
   input  logic         scan_en,
