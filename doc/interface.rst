@@ -144,8 +144,12 @@ Register-port reset (``reg_rst_n``):
 - At reset edges ``reg_ack`` and ``reg_rdata`` are 0 and no request is sampled.
   The core sees the request fall and ends its side of the handshake. A write that
   the core served before the reset stays written.
-- A request that the master still holds after the reset is a new request: it is
-  sampled at the first ``reg_clk`` edge after the last reset edge and served once.
+- A request that the master still holds after the reset is a new request and is
+  served once. The port takes a new request only while its synchronized
+  acknowledge is low, so the held request is sampled at the first edge after
+  the last reset edge at which the core's acknowledge of the cut-off handshake
+  has come back low. That is the first edge after the reset when no handshake
+  stood, and at most four edges after it when ``reg_ack`` was high.
 
 Accesses in the first cycle after a reset are served normally. After a core reset
 a read returns the reset values. The ``in_valid`` cycle sampled at ``B+2`` is not

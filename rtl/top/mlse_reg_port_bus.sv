@@ -20,10 +20,12 @@ module mlse_reg_port_bus (
   logic ack_next;
 
   // REQUEST
-  // Address and data load only while no request stands, so they hold still
-  // for as long as the core can see the request.
+  // A new request waits until the old acknowledge has fallen, because after a
+  // short register-port reset the core can still hold the acknowledge of the
+  // handshake that the reset cut off. Address and data load only while no
+  // request stands, so they hold still for as long as the core can see it.
   always_ff @(posedge reg_clk) begin
-    reg_req_q <= reg_req & ~reg_reset;
+    reg_req_q <= reg_req & ~reg_reset & (reg_req_q | ~ack_sync);
     if (!reg_req_q) begin
       reg_we_q    <= reg_we;
       reg_addr_q  <= reg_addr;
