@@ -119,6 +119,7 @@ module nebo_mlse_tb;
   bit           pin_history [MAX_EDGES];
   bit           reset_history [MAX_EDGES];
   byte          accept_history [MAX_EDGES];
+  byte          enable_history [MAX_EDGES];
   int           epoch_history [MAX_EDGES];
   int           cycle_history [MAX_EDGES];
   int           switch_history [MAX_EDGES];
@@ -185,6 +186,7 @@ module nebo_mlse_tb;
     epoch_history[n] = -1;
     cycle_history[n] = -1;
     accept_history[n] = EMPTY;
+    enable_history[n] = enable_state;
 
     if (in_reset) begin
       if (epoch != null) epoch.closed = 1;
@@ -377,6 +379,49 @@ module nebo_mlse_tb;
     symbols_driven <= symbols;
   end
 
+  // STATUS READS
+  // A read of STATUS is judged once acceptance is resolved, and only when idle
+  // holds the same value over every clk edge at which the core may have served it.
+  int  status_first [$];
+  int  status_last [$];
+  bit  status_value [$];
+  int  status_judged = 0;
+
+  // Returns 0 or 1, or 2 where the enable is not known
+  function automatic int idle_at(int edge_index);
+    if (enable_history[edge_index] == UNKNOWN) return 2;
+    if (enable_history[edge_index] != EMPTY) return 0;
+    for (int a = edge_index - latency; a <= edge_index; a++) begin
+      if (a >= 0 && accept_history[a] != EMPTY) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_status_reads();
+    int first_idle;
+    bit same;
+    foreach (status_first[i]) begin
+      first_idle = idle_at(status_first[i] - 1);
+      same = first_idle != 2;
+      for (int e = status_first[i]; e <= status_last[i] + 1; e++) same &= (idle_at(e) == first_idle);
+      if (same) begin
+        status_judged++;
+        if (int'(status_value[i]) != first_idle)
+          fail($sformatf("STATUS.idle read %0b, served between edges %0d and %0d where idle is %0b",
+                         status_value[i], status_first[i], status_last[i], first_idle));
+      end
+    end
+  endfunction
+
+  task automatic status_read();
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    if (data[31:1] != 0) fail($sformatf("STATUS reads %h", data));
+    status_first.push_back(request_clk_edge + 2);
+    status_last.push_back(ack_clk_edge);
+    status_value.push_back(data[0]);
+  endtask
+
   // REGISTER PORT MONITOR
   int          reg_edge_count = -1;
   bit          reg_pin_history [int];
@@ -418,6 +463,8 @@ module nebo_mlse_tb;
 
   // REGISTER ACCESS
   int request_edge;                   // reg_clk edge that samples the request
+  int request_clk_edge;               // clk edges around the serving of the request
+  int ack_clk_edge;
   int release_edge;
 
   task automatic reg_raise(bit we, logic [5:0] addr, logic [31:0] data);
@@ -427,6 +474,7 @@ module nebo_mlse_tb;
     reg_addr = addr;
     reg_wdata = we ? data : random32();
     request_edge = reg_edge_count + 1;
+    request_clk_edge = edge_count;
     if (we && addr == ADDR_CTRL) begin
       ctrl_pending = 1;
       ctrl_pending_value = data[0];
@@ -434,13 +482,20 @@ module nebo_mlse_tb;
     end
   endtask
 
-  // Waits for reg_ack, at most `limit` reg_clk edges after the edge that sampled the request.
+  // Waits for reg_ack, which must rise at most `limit` reg_clk edges after the edge
+  // that sampled the request. A late acknowledge is waited for a while longer, so
+  // that one fault gives one message.
   task automatic reg_wait_ack(int limit, output logic [31:0] data);
-    while (!reg_ack && reg_edge_count < request_edge + limit) @(negedge reg_clk);
-    if (!reg_ack) fail($sformatf("reg_ack not high within %0d reg_clk edges of edge %0d", limit, request_edge));
+    while (!reg_ack && reg_edge_count < request_edge + limit + 8) @(negedge reg_clk);
+    if (!reg_ack)
+      fail($sformatf("reg_ack not high within %0d reg_clk edges of edge %0d", limit + 8, request_edge));
+    else if (reg_edge_count > request_edge + limit)
+      fail($sformatf("reg_ack rose after edge %0d, %0d edges after the edge %0d that sampled the request",
+                     reg_edge_count, reg_edge_count - request_edge, request_edge));
     if (reg_edge_count < request_edge + 2)
       fail($sformatf("reg_ack high after edge %0d, before two synchronizers could pass the request sampled at edge %0d", reg_edge_count, request_edge));
     data = reg_rdata;
+    ack_clk_edge = edge_count;
   endtask
 
   task automatic reg_drop();
@@ -452,8 +507,12 @@ module nebo_mlse_tb;
   endtask
 
   task automatic reg_wait_release(int limit);
-    while (reg_ack && reg_edge_count < release_edge + limit) @(negedge reg_clk);
-    if (reg_ack) fail($sformatf("reg_ack not low within %0d reg_clk edges of edge %0d", limit, release_edge));
+    while (reg_ack && reg_edge_count < release_edge + limit + 8) @(negedge reg_clk);
+    if (reg_ack)
+      fail($sformatf("reg_ack not low within %0d reg_clk edges of edge %0d", limit + 8, release_edge));
+    else if (reg_edge_count > release_edge + limit)
+      fail($sformatf("reg_ack fell after edge %0d, %0d edges after the edge %0d that sampled the request low",
+                     reg_edge_count, reg_edge_count - release_edge, release_edge));
   endtask
 
   // Takes a served write into the model: the register copy, and CTRL.enable.
@@ -638,8 +697,10 @@ module nebo_mlse_tb;
     else if (latency_measured != latency) fail($sformatf("measured latency %0d, LATENCY register %0d", latency_measured, latency));
     $display("FIGURE latency_cycles %0d", latency_measured);
     if (words_checked == 0) fail("no LLR word checked");
+    check_status_reads();
     if (hard_errors > 0) fail($sformatf("%0d hard decisions differ from the transmitted bits", hard_errors));
-    $display("run %s: %0d LLR words checked, %0d errors", test_name, words_checked, error_count);
+    $display("run %s: %0d LLR words checked, %0d of %0d STATUS reads judged, %0d errors",
+             test_name, words_checked, status_judged, status_first.size(), error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -828,6 +889,7 @@ module nebo_mlse_tb;
     // disable and enable in traffic, at several phases
     for (int i = 0; i < 3; i++) begin
       reg_write(ADDR_CTRL, 0);
+      status_read();
       clk_cycles(latency + 10 + 7 * i);
       reg_write(ADDR_CTRL, 1);
       clk_cycles(100 + 5 * i);
