@@ -1,7 +1,3 @@
-`ifndef DUT_PARAMETERS
-`define DUT_PARAMETERS
-`endif
-
 module nebo_mlse_tb;
   import mlse_model_pkg::*;
 
@@ -41,7 +37,7 @@ module nebo_mlse_tb;
   logic [16:0]  scan_in = '0;
   logic [16:0]  scan_out;
 
-  nebo_mlse `DUT_PARAMETERS dut (
+  nebo_mlse dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
