@@ -36,6 +36,10 @@ if {![info exists ::env(TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
+# A chain output drives the neighbour's input across the channel, where the
+# top sees its slew. The bound makes repair keep each output buffer near
+# its pin.
+set_max_transition 200 [all_outputs]
 
 # CHAIN BUDGETS
 # Each chain output leaves a flop and each chain input ends on one, across a
