@@ -22,7 +22,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # TILES
-# A tile brings its supply out on M5 straps, joined here from the M8 straps
-# that cross it.
+# A tile brings its supply out on M5 straps. Stacked vias from M5 straight
+# to M8 would leave M6 pads taller than M6's 0.64 um width limit and V6 cuts
+# closer than 45 nm, so M6 straps of the top's own cross the tiles, take the
+# tiles' M5 straps below and meet the M7 straps above through spaced vias.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlse_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tiles -layers {M5 M8}
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 5.4
+add_pdn_connect -grid tiles -layers {M5 M6}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
