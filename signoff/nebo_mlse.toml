@@ -35,6 +35,12 @@ lef = "build/mlse_tile/views/mlse_tile.lef"
 gds = "build/mlse_tile/final/mlse_tile.gds"
 lib = { slow = "build/mlse_tile/views/mlse_tile_slow.lib", typical = "build/mlse_tile/views/mlse_tile_typ.lib", fast = "build/mlse_tile/views/mlse_tile_fast.lib" }
 
+# REGISTER PORT
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[15]", "reg_wdata[23]", "reg_wdata[31]"]
+reason = "no register holds these bits: the level registers take four 7-bit fields at bits 8i+6:8i, COEF bits 7:0 and CTRL bit 0, and bit 7 is read only by COEF"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -149,8 +155,11 @@ sources.VSS = [
 ]
 
 # SCAN
+# The RTL ties the tiles' scan inputs low and the layout chains them. A tile
+# ignores them while scan_en is low, which the tile's own equivalence proves,
+# so they are held low here too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "mlse_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, through the tiles' own chains"
