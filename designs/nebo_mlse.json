@@ -73,7 +73,8 @@
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "mlse_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -1058,10 +1058,12 @@ module nebo_mlse_tb;
     if (reg_ack) fail("reg_ack high after the register reset edge");
 
     // the held request is new after the reset
+    // It is sampled once the cut-off handshake's acknowledge has come back low,
+    // at most four edges after the reset edge, so reg_ack may take three more.
     request_edge = reset_start + 3;
     @(negedge reg_clk);
     if (reg_ack) fail("reg_ack high at the first edge after a register reset");
-    reg_wait_ack(3, data);
+    reg_wait_ack(6, data);
     reg_drop();
     reg_wait_release(3);
     reg_expect(ADDR_COEF, 32'h33, "COEF written before a register-port reset");
