@@ -35,7 +35,7 @@ First review
      - The core serves only outside reset. A served handshake keeps its
        acknowledge and read data through a core reset until the request falls,
        and a pending request is served after the reset.
-     - ``test=handshake_reset``
+     - ``test=reset_handshake``
    * - R3
      - With two or three engines per tile the next window's capture overwrites
        the buffer before the engine reads it, whatever the input.
@@ -79,7 +79,7 @@ First review
      - minor
      - The interface states the largest input scale, and the model saturates as
        the RTL does.
-     - ``test=scale``
+     - ``test=filter``
    * - R10
      - The bank turnaround was given as eight cycles.
      - minor
