@@ -4,3 +4,13 @@ tile-02,mlse_tile,813db48,placed,-156.8,-156.8,1.9,0.0997,not routed,9642,tile_p
 top-01,nebo_mlse,3a14cc0,placed,-607.8,-102991.9,10.1,0.0986,not routed,91458,top_scan_enable.rst
 top-02,nebo_mlse,3a14cc0,placed,15.8,0.0,10.3,0.0986,not routed,91458,top_scan_enable.rst
 top-03,nebo_mlse,813db48,placed,43.2,0.0,10.4,0.0986,not routed,92927,top_scan_enable.rst
+tile-03,mlse_tile,7c93625,placed,-28.0,-28.0,6.3,0.0987,not routed,9627,tile_route.rst
+tile-04,mlse_tile,7c93625,routed,38.5,0.0,8.2,0,0,10313,tile_route.rst
+tile-05,mlse_tile,7c93625,routed,58.6,0.0,8.4,0,0,10202,tile_route.rst
+tile-06,mlse_tile,587d4b0,routed,59.0,0.0,9.0,0,0,10202,tile_route.rst
+top-04,nebo_mlse,7c93625,placed,-92.3,-112.9,10.0,0.0994,not routed,92297,top_route.rst
+top-05,nebo_mlse,7c93625,placed,-129.4,-891.7,16.7,0.0994,not routed,92297,top_route.rst
+top-06,nebo_mlse,7c93625,routed,not timed,not timed,not timed,0,21,92914,top_route.rst
+top-07,nebo_mlse,7c93625,routed,53.2,0.0,9.3,0,0,92914,top_route.rst
+top-08,nebo_mlse,587d4b0,routed,68.1,0.0,8.9,0,0,92915,top_route.rst
+tile-07,mlse_tile,a61b761,routed,54.7,0.0,9.1,0,0,10188,tile_route.rst

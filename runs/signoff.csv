@@ -1,0 +1,28 @@
+name,figure,value
+mlse_tile,cell_area_um2,6285.86
+mlse_tile,core_area_um2,14814.2
+mlse_tile,die_area_um2,15150.1
+mlse_tile,excepted_endpoints,0
+mlse_tile,exceptions,2
+mlse_tile,hold_slack_ns,0.009237
+mlse_tile,period_ns,0.847
+mlse_tile,setup_slack_ns,0.06588
+mlse_tile,synth_cells,33929
+mlse_tile,timed_endpoints,33966
+mlse_tile,wire_length_um,358909
+nebo_mlse,bench_latency_cycles,140
+nebo_mlse,bench_symbols_per_cycle,18
+nebo_mlse,cell_area_um2,1675.58
+nebo_mlse,core_area_um2,107622
+nebo_mlse,die_area_um2,107622
+nebo_mlse,excepted_endpoints,744
+nebo_mlse,exceptions,8
+nebo_mlse,hold_slack_ns,0.00854
+nebo_mlse,latency_spread_cycles,0
+nebo_mlse,max_delays_ns,0.847
+nebo_mlse,period_ns,0.847
+nebo_mlse,power_mw,7.20952
+nebo_mlse,setup_slack_ns,0.071432
+nebo_mlse,synth_cells,6191
+nebo_mlse,timed_endpoints,12170
+nebo_mlse,wire_length_um,67471.7
