@@ -184,7 +184,10 @@ timing-tile-final: $(TILE_FINAL_STAMP)
 picture-tile: $(TILE_PLACE_STAMP)
 	$(call picture,$(TILE_DIR)/place/mlse_tile.def,$(TILE_DIR)/place/mlse_tile.png)
 
-.PHONY: timing-tile timing-tile-final picture-tile
+picture-tile-final: $(TILE_FINAL_STAMP)
+	$(call picture,$(TILE_DIR)/final/mlse_tile.def,$(TILE_DIR)/final/mlse_tile.png)
+
+.PHONY: timing-tile timing-tile-final picture-tile picture-tile-final
 
 # TOP
 TOP_DIR      := build/nebo_mlse
@@ -280,7 +283,10 @@ timing-top-final: $(TOP_FINAL_STAMP)
 picture-top: $(TOP_PLACE_STAMP)
 	$(call picture,$(TOP_DIR)/place/nebo_mlse.def,$(TOP_DIR)/place/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
 
-.PHONY: synth-top place-top cts-top grt-top route-top final-top timing-top timing-top-final picture-top
+picture-top-final: $(TOP_FINAL_STAMP)
+	$(call picture,$(TOP_DIR)/final/nebo_mlse.def,$(TOP_DIR)/final/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
+
+.PHONY: synth-top place-top cts-top grt-top route-top final-top timing-top timing-top-final picture-top picture-top-final
 
 # SIGN-OFF BEFORE ROUTING
 early-tile: $(TILE_PLACE_STAMP)
