@@ -67,7 +67,8 @@
       "+test=filter",
       "+test=snr",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=warmup"
     ]
   },
   "spec": "doc/plan.rst",

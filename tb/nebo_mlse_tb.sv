@@ -1117,6 +1117,31 @@ module nebo_mlse_tb;
     end
   endtask
 
+  // Trailing fill at its 48-cycle limit, in every tile and engine
+  // The window's last cycle is empty, so all eight trailing entries wait for the
+  // next accepted cycle. It comes 48 cycles later (taken) or 49 (not taken).
+  // Strong inter-symbol interference and noise make the last LLRs of a window
+  // depend on what the trailing entries hold.
+  task automatic run_warmup();
+    int first_window, window, last_cycle, length;
+    symbol_step = 10;
+    post_q6 = 64;
+    noise_span = 400;
+    reg_setup(channel_setup(10, 64, 0));
+    enable_quiet();
+    traffic_on = 1;
+    clk_cycles(20);
+
+    first_window = (LANES * (epoch.cycles() + 10)) / WINDOW_SLOTS;
+    for (int i = 0; i < 48; i++) begin
+      window = first_window + 25 * i;
+      last_cycle = (WINDOW_SLOTS * window + WINDOW_SLOTS - 1) / LANES;
+      length = (i < 24) ? 48 : 49;
+      plan_gap(last_cycle, length);
+    end
+    wait_cycle((WINDOW_SLOTS * (first_window + 25 * 48)) / LANES + 60);
+  endtask
+
   initial begin
     start_run();
     case (test_name)
@@ -1130,6 +1155,7 @@ module nebo_mlse_tb;
       "filter": run_filter();
       "snr": run_snr();
       "random": run_random();
+      "warmup": run_warmup();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
