@@ -27,14 +27,17 @@ still passes:
 
    ERROR run warmup at 3245000: LLR mismatch after edge 3762 (epoch 0 cycle 3612) lane 14: expected b1 31 b0 -18, got b1 31 b0 -31
 
-The other survivors change nothing that the ports show, as read from the RTL:
+Two survivors change nothing that the ports show, as read from the RTL:
 
 - 104 writes the trailing warm-up's metrics into words 56 to 63, which nothing
   reads.
 - 106 reads the memory in cycles whose read data nothing uses.
-- 100 disturbs the frame counter only in the cycle of the frame marker, which
-  reloads it.
-- 102 leaves a capture burst's delay uncleared by reset. A reset also clears
-  the engine's start, so the delay never starts a burst.
+
+Two are open. No test catches them, and no proof shows that they are
+invisible:
+
+- 100 disturbs the tile's frame counter in the cycle of the frame marker.
+- 102 lets a capture burst that is under way at a core reset run on for up
+  to three cycles after it.
 
 The mutant check has not been run again with ``test=warmup`` in the bench.
