@@ -10,6 +10,7 @@
     "rtl/tile/mlse_capture_buffer.sv",
     "rtl/tile/mlse_engine.sv",
     "rtl/tile/mlse_engine_control.sv",
+    "rtl/tile/mlse_tile_checks.sv",
     "rtl/tile/mlse_forward_unit.sv",
     "rtl/tile/mlse_llr_unit.sv",
     "rtl/tile/mlse_min_select.sv",
@@ -44,15 +45,28 @@
       "rtl/top/mlse_reset_sync.sv",
       "rtl/top/mlse_whitening_filter.sv",
       "rtl/nebo_mlse.sv",
+      "tb/mlse_model_pkg.sv",
       "tb/nebo_mlse_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=reset_handshake",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=enable",
+      "+test=filter",
+      "+test=snr",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=warmup"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": null,

@@ -10,6 +10,7 @@
     "rtl/tile/mlse_capture_buffer.sv",
     "rtl/tile/mlse_engine.sv",
     "rtl/tile/mlse_engine_control.sv",
+    "rtl/tile/mlse_tile_checks.sv",
     "rtl/tile/mlse_forward_unit.sv",
     "rtl/tile/mlse_llr_unit.sv",
     "rtl/tile/mlse_min_select.sv",

@@ -13,15 +13,15 @@ module mlse_capture_buffer (
   input  logic         fill_long,
   input  logic [5:0]   read_index,
   output logic         read_valid,
-  output logic [6:0]   read_sample
+  output logic [6:0]   read_sample,
+  output logic [63:0]  burst_write,      // entry written by the burst
+  output logic [63:0]  fill_entry        // entry written by the trailing fill
 );
 
   import mlse_pkg::*;
 
   logic [6:0]  lane [LANES];
   logic [6:0]  history [WARMUP];
-  logic [63:0] burst_write;
-  logic [63:0] fill_entry;
   logic [7:0]  write_word [ENTRIES];      // {valid, sample}
   logic [7:0]  entry [ENTRIES];
 

@@ -21,6 +21,7 @@ module mlse_engine
   logic       burst_end;
   logic       fill_write;
   logic       fill_long;
+  logic       fill_pending;
   logic       capture_read;
   logic [5:0] capture_index;
   logic       alpha_clear;
@@ -46,6 +47,7 @@ module mlse_engine
     .burst_end            (burst_end),
     .fill_write           (fill_write),
     .fill_long            (fill_long),
+    .fill_pending         (fill_pending),
     .capture_read         (capture_read),
     .capture_index        (capture_index),
     .alpha_clear          (alpha_clear),
@@ -62,8 +64,10 @@ module mlse_engine
   );
 
   // CAPTURE
-  logic       entry_valid;
-  logic [6:0] entry_sample;
+  logic        entry_valid;
+  logic [6:0]  entry_sample;
+  logic [63:0] burst_write;
+  logic [63:0] fill_entry;
 
   mlse_capture_buffer u_capture (
     .clk           (clk),
@@ -79,7 +83,9 @@ module mlse_engine
     .fill_long     (fill_long),
     .read_index    (capture_index),
     .read_valid    (entry_valid),
-    .read_sample   (entry_sample)
+    .read_sample   (entry_sample),
+    .burst_write   (burst_write),
+    .fill_entry    (fill_entry)
   );
 
   // FORWARD
@@ -145,6 +151,26 @@ module mlse_engine
     .emit_row     (emit_row),
     .lane_llr     (lane_llr),
     .lane_own     (lane_own)
+  );
+
+  // SCHEDULE CHECKS
+  mlse_tile_checks u_checks (
+    .clk               (clk),
+    .reset             (reset),
+    .start             (start),
+    .start_lane        (start_lane),
+    .capture_write     (burst_write),
+    .capture_fill      (fill_entry),
+    .fill_pending      (fill_pending),
+    .capture_read      (capture_read),
+    .capture_index     (capture_index),
+    .memory_write      (memory_write),
+    .memory_write_pair (memory_write_pair),
+    .memory_read       (memory_read),
+    .memory_read_pair  (memory_read_pair),
+    .reversal_write    (reversal_write),
+    .reversal_index    (reversal_index),
+    .emit_row          (emit_row)
   );
 
 endmodule

@@ -11,6 +11,7 @@ module mlse_engine_control (
   output logic       burst_end,              // cycle holding the window's last slot
   output logic       fill_write,
   output logic       fill_long,              // fill takes entries 56..63, else 62..63
+  output logic       fill_pending,
 
   output logic       capture_read,
   output logic [5:0] capture_index,
@@ -51,7 +52,6 @@ module mlse_engine_control (
 
   // TRAILING FILL
   // The fill stays open for FILL_CYCLES cycles after the burst end and takes the first accepted cycle.
-  logic       fill_pending;
   logic [5:0] fill_remaining;
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Buffer hazards and schedule checks of one engine, bound into every engine instance.
+// Buffer hazards and schedule checks of one engine.
 module mlse_tile_checks
   import mlse_pkg::*;
 (
@@ -118,22 +118,3 @@ module mlse_tile_checks
   end
 
 endmodule
-
-bind mlse_engine mlse_tile_checks u_checks (
-  .clk               (clk),
-  .reset             (reset),
-  .start             (start),
-  .start_lane        (start_lane),
-  .capture_write     (u_capture.burst_write),
-  .capture_fill      (u_capture.fill_entry),
-  .fill_pending      (u_control.fill_pending),
-  .capture_read      (capture_read),
-  .capture_index     (capture_index),
-  .memory_write      (memory_write),
-  .memory_write_pair (memory_write_pair),
-  .memory_read       (memory_read),
-  .memory_read_pair  (memory_read_pair),
-  .reversal_write    (reversal_write),
-  .reversal_index    (reversal_index),
-  .emit_row          (emit_row)
-);
