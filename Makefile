@@ -9,7 +9,7 @@ include scripts/checks.mk
 
 help:
 	@echo "make ci            what CI runs: bench, mutants, own tests, flow, early sign-off, checks, equivalence"
-	@echo "make bench         sign-off's lock, design and bench checks at both levels"
+	@echo "make bench         sign-off's lock, design, bench and coverage checks at both levels"
 	@echo "make mutants       sign-off's mutant check on the top's bench"
 	@echo "make tests         the project's own simulations (engine counts, four-state reset)"
 	@echo "make place         both levels synthesized and placed"
@@ -18,8 +18,8 @@ help:
 
 # FUNCTION
 bench:
-	$(SIGNOFF) run signoff/nebo_mlse.toml --only lock,design,bench --out build/signoff/bench_nebo_mlse -j $(JOBS)
-	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench --out build/signoff/bench_mlse_tile -j $(JOBS)
+	$(SIGNOFF) run signoff/nebo_mlse.toml --only lock,design,bench,coverage --out build/signoff/bench_nebo_mlse -j $(JOBS)
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage --out build/signoff/bench_mlse_tile -j $(JOBS)
 
 mutants:
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only mutants --out build/signoff/mutants_nebo_mlse -j $(JOBS)
