@@ -36,7 +36,7 @@ checks: check-floorplan check-macros
 equivalence: eq-tile eq-top
 
 # CI
-CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top early-tile early-top checks eq-tile eq-top scan-tile scan-top flat-timing
+CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top timing-tile-final timing-top-final early-tile early-top checks eq-tile eq-top scan-tile scan-top flat-timing
 
 ci-steps:
 	@echo $(CI_STEPS)
