@@ -21,6 +21,13 @@ bench:
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only lock,design,bench,coverage --out build/signoff/bench_nebo_mlse -j $(JOBS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage --out build/signoff/bench_mlse_tile -j $(JOBS)
 
+# Placement, macros, supply grid and routing of the routed levels
+layout-tile: final-tile
+	$(SIGNOFF) run signoff/mlse_tile.toml --only placement,macros,grid,routing --out build/signoff/layout_mlse_tile -j $(JOBS)
+
+layout-top: final-top
+	$(SIGNOFF) run signoff/nebo_mlse.toml --only placement,macros,grid,routing --out build/signoff/layout_nebo_mlse -j $(JOBS)
+
 mutants:
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only mutants --out build/signoff/mutants_nebo_mlse -j $(JOBS)
 
@@ -36,7 +43,7 @@ checks: check-floorplan check-macros
 equivalence: eq-tile eq-top
 
 # CI
-CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top timing-tile-final timing-top-final early-tile early-top checks eq-tile eq-top scan-tile scan-top flat-timing
+CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top timing-tile-final timing-top-final layout-tile layout-top early-tile early-top checks eq-tile eq-top scan-tile scan-top flat-timing
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -48,4 +55,4 @@ signoff: place views-tile
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS)
 
-.PHONY: help bench mutants place route early checks equivalence ci-steps ci signoff
+.PHONY: help bench layout-tile layout-top mutants place route early checks equivalence ci-steps ci signoff
