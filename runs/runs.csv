@@ -15,3 +15,5 @@ top-07,nebo_mlse,7c93625,routed,53.2,0.0,9.3,0,0,92914,top_route.rst
 top-08,nebo_mlse,587d4b0,routed,68.1,0.0,8.9,0,0,92915,top_route.rst
 tile-07,mlse_tile,a61b761,routed,54.7,0.0,9.1,0,0,10188,tile_route.rst
 top-09,nebo_mlse,a61b761,routed,37.3,0.0,8.0,0,0,92777,top_route.rst
+tile-08,mlse_tile,6722cd5,routed,54.6,0.0,6.1,0,0,10193,tile_route.rst
+top-10,nebo_mlse,6722cd5,routed,39.4,0.0,3.1,0,0,92784,top_route.rst

@@ -114,35 +114,24 @@ constant. The late slew repair on the RTL before it gave +53.5 ps and
 Sign-off
 --------
 
-The last whole run (``signoff run signoff/mlse_tile.toml -j 8``) passes 21
-checks and fails six. Its lines are in ``signoff_mlse_tile.txt``.
-
-==========================  ============================================
-Class                       Checks
-==========================  ============================================
-Layout, timing, decks       placement, grid, routing, parasitics, slack
-                            (setup +65.9 ps, hold +9.2 ps), corners,
-                            clocks, electrical, sdc, constrained,
-                            exceptions, drc, lvs, macros: all pass
-Logic                       design, structure, equiv, rtl, crossings:
-                            all pass
-Function                    bench, coverage, mutants, gatesim: the bench
-                            does not build
-Power                       power, ir: no workload runs, for the same
-                            reason
-==========================  ============================================
-
-The bench fails to build because the tile's design file lists the top's
-testbench without the model package that now declares ``mlse_epoch``:
+The last whole run (``signoff run signoff/mlse_tile.toml -j 8``), on the
+tile rebuilt from the RTL that instantiates the engine's schedule checks
+(tile-08), passes 26 checks and fails one. Its lines are in
+``signoff_mlse_tile.txt``. Setup is met by 68.3 ps and hold by 6.4 ps, and
+the workload gives 149 mW, 128 mW of it in the register files.
 
 .. code-block:: text
 
-   ERROR bench        0 of 1 items passed, 90 s
-     error run: the bench does not build: %Error: tb/nebo_mlse_tb.sv:112:3: Reference to 'mlse_epoch' before declaration
+   FAIL  ir           0 of 2 items passed, 1041 s
+     fail drop/VDD: 0.85757 % (at most 0.8), 6 mV at clkbuf_macro_5 (15.282, 144.45)
+     fail drop/VSS: 0.86571 % (at most 0.8), 6.06 mV at clkbuf_macro_5 (15.282, 144.72)
 
-The tile therefore has no power or IR drop figure yet. Earlier runs failed
-the same checks on the top's parameter override of the tile, which the RTL
-has since dropped.
+The static drop misses the tile's 0.8% share by 0.06 points on each rail,
+at the west register file of engine 1, fed over the 48 M5 strap pins. The
+M5 straps are 0.12 um wide at a 4.32 um pitch, so wider straps over the
+register files are the next change. Earlier runs could not judge power and
+drop at all, because the tile's bench did not build until its design file
+listed the bench's model package.
 
 Stage times
 -----------

@@ -140,8 +140,13 @@ equivalence and RTL checks on the 96 tile scan inputs that the layout
 chains and the RTL ties low. Those are now held low in the comparison, as
 the tile's own equivalence proves it ignores them while ``scan_en`` is low.
 
-DRC ran on 221 of the 1,104 windows of the die, drawn at random, and took
-39 minutes of the run. The DRC of the tile covers its whole die.
+DRC ran on 221 of the 1,104 windows of the die, drawn at random, and
+finished last, 39 minutes into the run. The DRC of the tile covers its
+whole die.
+
+The top was then built again on the tile of the latest RTL (top-10:
+setup +39.4 ps, hold +3.1 ps at FF by the flow's report, no router
+violation). It has not had a sign-off run of its own yet.
 
 The top's stages take 2 to 12 seconds each on 8 threads, the GDS merge with
 the six tiles the longest (11 s). Synthesis through GDS takes about a
