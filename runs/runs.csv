@@ -17,3 +17,5 @@ tile-07,mlse_tile,a61b761,routed,54.7,0.0,9.1,0,0,10188,tile_route.rst
 top-09,nebo_mlse,a61b761,routed,37.3,0.0,8.0,0,0,92777,top_route.rst
 tile-08,mlse_tile,6722cd5,routed,54.6,0.0,6.1,0,0,10193,tile_route.rst
 top-10,nebo_mlse,6722cd5,routed,39.4,0.0,3.1,0,0,92784,top_route.rst
+tile-09,mlse_tile,6722cd5,route failed,not timed,not timed,not timed,0,57,not measured,tile_ir_drop.rst
+tile-10,mlse_tile,6722cd5,routed,40.5,0.0,16.8,0,0,not measured,tile_ir_drop.rst

@@ -41,7 +41,7 @@ export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS            = 17
 export SCAN_SEPARATE_CLOCK    = reg_clk* 16
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
 
