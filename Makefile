@@ -14,6 +14,7 @@ help:
 	@echo "make tests         the project's own simulations (engine counts, four-state reset)"
 	@echo "make place         both levels synthesized and placed"
 	@echo "make route         both levels routed to GDS"
+	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"
 	@echo "make signoff       every level rebuilt and signed off"
 
 # FUNCTION
@@ -50,9 +51,23 @@ ci-steps:
 
 ci: $(CI_STEPS)
 
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+TILE_FINAL := build/mlse_tile/orfs/results/asap7/mlse_tile/base
+TOP_FINAL  := build/nebo_mlse/orfs/results/asap7/nebo_mlse/base
+
+handoff: views-tile final-top
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mlse_tile $(HANDOFF)/nebo_mlse
+	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(TILE_FINAL)/6_final.spef $(HANDOFF)/mlse_tile/
+	cp build/mlse_tile/views/mlse_tile.lef build/mlse_tile/views/mlse_tile_*.lib constraints/mlse_tile.sdc $(HANDOFF)/mlse_tile/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef constraints/nebo_mlse.sdc $(HANDOFF)/nebo_mlse/
+	ls -l $(HANDOFF)/*
+
 # SIGN-OFF
-signoff: place views-tile
+# The top's levels check reads the tile's report from its default folder.
+signoff: views-tile final-top
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS)
+	$(MAKE) --no-print-directory tests checks scan-tile scan-top flat-timing
 
-.PHONY: help bench layout-tile layout-top mutants place route early checks equivalence ci-steps ci signoff
+.PHONY: help handoff bench layout-tile layout-top mutants place route early checks equivalence ci-steps ci signoff
