@@ -322,3 +322,23 @@ die is narrower than the 515 um first planned.
   rail.
 - The static IR-drop limit of 3% is shared as 2.2% for the top and 0.8% for a
   tile, with each macro at 1.5 mW.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``6722cd5``. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit message.
+The routed sizes at the freeze come from the whole sign-off runs recorded in
+``runs/signoff.csv``.
+
+=============  ======================  ======================  ============  ===========
+Level          Die                     Core                    Cells placed  Utilization
+=============  ======================  ======================  ============  ===========
+``mlse_tile``  70.85 x 213.84 um       69.98 x 211.68 um       49,023        71.4%
+``nebo_mlse``  TOP_DIE                 TOP_CORE                TOP_CELLS     TOP_UTIL
+=============  ======================  ======================  ============  ===========
+
+The tile's utilization counts the clock tree and the repair cells on top of
+the 64.7% at placement. Most of them are the 10,223 hold buffers of the routed
+tile, mainly on scan paths between flops of different clock leaves, since the
+chains are stitched before the tree is built.
