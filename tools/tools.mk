@@ -14,7 +14,7 @@ PNR_FLOW_VARS    = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr
 # SIMULATION
 SIM_TOOL        := poppy
 SIM_VERSION     := 2026-12-14
-SIMULATE         = $(SIM_TOOL) sim
+SIMULATE         = $(abspath tools/simulate.sh)
 
 # EQUIVALENCE
 EQ_TOOL         := eqcheck
