@@ -57,8 +57,7 @@ fi
 # SHIFT
 log=$work/shift.log
 status=0
-timeout 600 $SIMULATE -f "$work/bench/files.f" --top scan_shift_tb --timescale 1ns/1ps -nospecify --threads 4 \
-  > "$log" 2>&1 || status=$?
+timeout 600 $SIMULATE netlist "$work/bench/files.f" scan_shift_tb > "$log" 2>&1 || status=$?
 grep "^chain" "$log" || true
 if [ $status -ne 0 ] || ! grep -q "^SCAN SHIFT PASS" "$log"; then
   grep -v "^chain" "$log" | tail -n 5

@@ -16,8 +16,7 @@ printf 'tb/mlse_model_pkg.sv\ntb/nebo_mlse_tb.sv\n' >> "$work/files.f"
 status=0
 for run in snr reg_reset; do
   log="$work/$run.log"
-  timeout 600 $SIMULATE -f "$work/files.f" --top nebo_mlse_tb --timescale 1ns/1ps --threads 4 \
-    +test=$run +period_ns=0.847 > "$log" 2>&1 || true
+  timeout 600 $SIMULATE rtl "$work/files.f" nebo_mlse_tb +test=$run +period_ns=0.847 > "$log" 2>&1 || true
   if grep -q "unknown" "$log"; then
     grep -m 5 "unknown" "$log"
     echo "xprop $run: FAIL, an output is unknown after reset"
