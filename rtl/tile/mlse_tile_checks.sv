@@ -22,9 +22,25 @@ module mlse_tile_checks
 
   localparam int StartLane [3] = '{0, 12, 6};
 
+  // ARMING
+  // The checks start with the first reset. A flag would not do, since flops can
+  // power up in any state: a code that only the reset loads is taken instead.
+  localparam logic [31:0] ArmedCode = 32'h5A3C_96E1;
+
+  logic [31:0] arm_code;
+  logic        check;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arm_code <= ArmedCode;
+    end
+  end
+
+  assign check = !reset && arm_code == ArmedCode;
+
   // WINDOW MEMORY
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check) begin
       assert (!(memory_write && memory_read && memory_write_pair == memory_read_pair))
         else $error("window memory pair %0d read and written in one cycle", memory_read_pair);
     end
@@ -47,7 +63,7 @@ module mlse_tile_checks
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check) begin
       assert ((capture_write & unread & ~read_now) == '0)
         else $error("capture entries %h overwritten before they were read", capture_write & unread & ~read_now);
       assert ((capture_fill & ~(unread & ~read_now)) == '0)
@@ -89,7 +105,7 @@ module mlse_tile_checks
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check) begin
       assert ((written & pending & ~emitted) == '0)
         else $error("reversal entry %0d overwritten before it was emitted", reversal_index);
       assert ((emitted & ~pending) == '0)
@@ -111,7 +127,7 @@ module mlse_tile_checks
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check) begin
       assert (emit_row[0] == start_history[TILE_LATENCY-2])
         else $error("first row emitted %s the tile latency", emit_row[0] ? "off" : "missing at");
     end
