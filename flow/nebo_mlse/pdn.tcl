@@ -6,14 +6,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 reach the power layers through M7 straps. M8 and M9
-# carry the supply over the whole die and take the bumps on M9. Straps over
-# 1 um wide need 1 um between them on M8 and M9.
+# carry the supply over the whole die and take the bumps on M9, 25 um apart on
+# each rail. The six tiles draw about 0.9 W, so M8 and M9 straps have the
+# layers' largest width of 2 um, 6 um apart.
+# Straps over 1 um wide need 1 um between them on M8 and M9.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 # Vias between M6 and M7 at the default pitch break the spacing rule.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
@@ -27,6 +29,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # closer than 45 nm, so M6 straps of the top's own cross the tiles, take the
 # tiles' M5 straps below and meet the M7 straps above through spaced vias.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells mlse_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid tiles -layer M6 -width 0.288 -spacing 0.288 -pitch 3.24 -offset 1.62
 add_pdn_connect -grid tiles -layers {M5 M6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
