@@ -317,11 +317,15 @@ die is narrower than the 515 um first planned.
 - The chain pins of a tile sit at the same height on its west and east edges, so
   neighbours connect straight across the channel. The chain budgets are derived
   in :doc:`plan_budgets`.
-- Tiles route on M1 to M5 and bring their power out on M5. The top routes on M1
-  to M7 and carries power on M8 and M9, fed from bumps on M9 at a 50 um pitch per
-  rail.
+- Tiles route on M1 to M5 and bring their power out on M5 straps, a pair every
+  2.88 um. The top routes on M1 to M7 and carries power on 2 um M8 and M9
+  straps, 6 um apart, with M6 straps every 3.24 um over the tiles to take the
+  tiles' M5 straps.
 - The static IR-drop limit of 3% is shared as 2.2% for the top and 0.8% for a
-  tile, with each macro at 1.5 mW.
+  tile, with each macro at 1.5 mW. A tile draws about 150 mW (the sign-off's
+  estimate from the workload run), so the six tiles draw about 0.9 W over
+  0.11 mm2. The top's drop is judged with bumps on M9 every 12.5 um across and
+  25 um along the die for each rail, which the chip's bump plan must give.
 
 RTL freeze
 ----------

@@ -20,3 +20,4 @@ top-10,nebo_mlse,6722cd5,routed,39.4,0.0,3.1,0,0,92784,top_route.rst
 tile-09,mlse_tile,6722cd5,route failed,not timed,not timed,not timed,0,57,not measured,tile_ir_drop.rst
 tile-10,mlse_tile,6722cd5,routed,40.5,0.0,16.8,0,0,not measured,tile_ir_drop.rst
 top-11,nebo_mlse,22d3556,routed,51.3,0.0,15.6,0,0,not measured,tile_ir_drop.rst
+top-12,nebo_mlse,9376b48,routed,66.8,0.0,15.1,0,0,not measured,top_signoff.rst
