@@ -84,7 +84,8 @@ First review
      - The bank turnaround was given as eight cycles.
      - minor
      - Recomputed from the schedule.
-     - assertion in the tile that no pair is read and written in one cycle
+     - assertion in ``rtl/tile/mlse_tile_checks.sv`` that no pair is read and
+       written in one cycle, live in every bench run
 
 Second review
 -------------
@@ -107,7 +108,7 @@ Second review
      - serious
      - The warm-ups take the nearest eight accepted samples on each side, the
        trailing ones from cycles up to 48 cycles after the window.
-     - ``test=gaps``
+     - ``test=gaps``, ``test=warmup``
    * - S2
      - The LLR sign, the Gray map, the bit order in a lane and the metric shift
        were not defined, so RTL and model could agree and still hand the FEC
