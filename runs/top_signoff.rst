@@ -44,13 +44,45 @@ bumps.
   from the rails (DRT-0073 at global routing), so M7 stays at 10.8 um.
 
 The top routes with no violation and meets timing on the new grid (+66.8 ps
-setup at SS, +15.1 ps hold at FF, the flow's own extraction). The figures of
-the next whole run are in ``runs/signoff_nebo_mlse.txt``.
+setup at SS, +15.1 ps hold at FF, the flow's own extraction).
+
+Second whole run
+----------------
+
+The second whole run (``9376b48`` with the tile signed off at ``2b73792``)
+cut the drop to a third, and still missed it. Gate simulation of the
+synthesized top passed from every start, and that of the routed top failed
+from two of the three random starts:
+
+.. code-block:: text
+
+   FAIL  gatesim      12 of 24 items passed, 478 s
+     fail final/test=workload: fails from seed2, seed3: %Error: mlse_tile_checks.sv:68: Assertion failed in
+       nebo_mlse_tb.dut.u_g_tile[0].u_tile.g_engine[0].u_engine.u_checks: capture entries 0000000003fffffe overwritten before they were read
+   FAIL  ir           0 of 2 items passed, 756 s
+     fail drop/VDD: 4.3871 % (at most 2.2), 30.7 mV at g_tile[2].u_tile (202.008, 111.24)
+     fail drop/VSS: 4.98 % (at most 2.2), 34.9 mV at g_tile[1].u_tile (124.92, 111.24)
+
+- The checks fail at 4 ns, before the bench's eight-cycle reset has reached
+  the tiles. Read from that time and not traced: a reset bit that starts at 1
+  in the sample chain arms the checks, and random frame markers behind it
+  start bursts out of schedule. Arming the checks only after 32 cycles clear
+  of reset is the next step.
+- The worst node of the drop is each time a tile's centre, on M1, where the
+  analysis places the tile's whole 150 mW. The tile takes its supply over 72
+  M5 straps a rail, so whether the analysis spreads a block's current over its
+  supply pins is the next thing to check.
+
+Both stand in ``tb/pending``. The run's DRC and mutant checks had not
+finished when this record was written. Every other check had passed, among
+them slack (+73.1 ps setup at SS, +14.7 ps hold at FF), LVS, routing and
+the grid. The excerpt in ``runs/signoff_nebo_mlse.txt`` ends where the run
+stood.
 
 =====================  ============  ============
 Figure                 ``22d3556``   ``9376b48``
 =====================  ============  ============
-IR drop VDD            12.13%        see record
-IR drop VSS            16.02%        see record
-Gate simulation        0 of 24       24 of 24
+IR drop VDD            12.13%        4.39%
+IR drop VSS            16.02%        4.98%
+Gate simulation        0 of 24       12 of 24
 =====================  ============  ============
