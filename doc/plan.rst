@@ -339,10 +339,12 @@ The routed sizes at the freeze come from the whole sign-off runs recorded in
 Level          Die                     Core                    Cells placed  Utilization
 =============  ======================  ======================  ============  ===========
 ``mlse_tile``  70.85 x 213.84 um       69.98 x 211.68 um       49,023        71.4%
-``nebo_mlse``  TOP_DIE                 TOP_CORE                TOP_CELLS     TOP_UTIL
+``nebo_mlse``  479.09 x 224.64 um      479.09 x 224.64 um      11,716        86.2%
 =============  ======================  ======================  ============  ===========
 
-The tile's utilization counts the clock tree and the repair cells on top of
+The top's figures come from its first whole run (``22d3556``), and its
+utilization counts the six tiles as macros. The tile's utilization counts the
+clock tree and the repair cells on top of
 the 64.7% at placement. Most of them are the 10,223 hold buffers of the routed
 tile, mainly on scan paths between flops of different clock leaves, since the
 chains are stitched before the tree is built.
