@@ -23,3 +23,9 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at RTL freeze: sized at 62% utilization, 70.85 x 213.84 um
+# (15,150 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 15200

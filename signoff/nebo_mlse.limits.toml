@@ -76,3 +76,9 @@ max = 160
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: six tiles sized at 62% utilization in a row with
+# their channels and strips, 479.09 x 224.64 um (107,622 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 108000
