@@ -52,16 +52,8 @@ ci-steps:
 ci: $(CI_STEPS)
 
 # HAND-OFF VIEWS
-HANDOFF := build/handoff
-TILE_FINAL := build/mlse_tile/orfs/results/asap7/mlse_tile/base
-TOP_FINAL  := build/nebo_mlse/orfs/results/asap7/nebo_mlse/base
-
-handoff: views-tile final-top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mlse_tile $(HANDOFF)/nebo_mlse
-	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(TILE_FINAL)/6_final.spef $(HANDOFF)/mlse_tile/
-	cp build/mlse_tile/views/mlse_tile.lef build/mlse_tile/views/mlse_tile_*.lib constraints/mlse_tile.sdc $(HANDOFF)/mlse_tile/
-	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef constraints/nebo_mlse.sdc $(HANDOFF)/nebo_mlse/
-	ls -l $(HANDOFF)/*
+handoff: views-tile views-top modes-tile modes-top
+	$(collect_handoff)
 
 # SIGN-OFF
 # The top's levels check reads the tile's report from its default folder.

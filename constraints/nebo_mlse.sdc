@@ -29,7 +29,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The top's timing views are written without the driver, which would
+# otherwise be counted into every arc of the view, through the clock port too.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 10 [get_ports out_*]
 

@@ -330,4 +330,6 @@ eq-top: $(TOP_FINAL_STAMP)
 
 .PHONY: early-tile early-top check-floorplan check-macros eq-tile eq-top
 
+include flow/handoff.mk
+
 .DEFAULT_GOAL := $(flow_default_goal)
