@@ -327,6 +327,48 @@ die is narrower than the 515 um first planned.
   0.11 mm2. The top's drop is judged with bumps on M9 every 12.5 um across and
   25 um along the die for each rail, which the chip's bump plan must give.
 
+Size
+----
+
+Each engine takes one 48-symbol window in every 64 cycles, three quarters of
+a symbol per cycle. Four engines in each of the six tiles therefore take
+4 x 6 x 0.75 = 18 symbols per cycle, the lane's rate, on 96 register files
+(four per engine, 16 per tile), so the engine count stands at four. Five
+engines would need 120 register files and could take 22.5 symbols per cycle,
+which the lane does not need, and each engine would then idle 16 cycles of
+every 80-cycle frame.
+
+The synthesized sizes come from one run at each engine count, both at commit
+``736ea17`` (RTL of ``2b73792``), recorded in ``runs/size.rst``. The top's own
+logic is counted without its tiles.
+
+=========================  ============  ============
+Figure                     4 engines     5 engines
+=========================  ============  ============
+Cells a tile               33,931        42,359
+Flops a tile               7,627         9,375
+Register files a tile      16            20
+Cell area a tile           8,548 um2     10,658 um2
+Cells of the top's logic   6,191         6,201
+Cells of the block         209,777       260,355
+Register files             96            120
+=========================  ============  ============
+
+The first estimates were about 45,000 cells a tile and 30,000 in the top's
+own logic. We replace them with the measured sizes at four engines:
+
+- A tile is 33,931 cells after synthesis and 49,023 once placed and routed,
+  10,223 of them hold buffers (the tile's routed run on ``2b73792``).
+- The top's own logic is 6,191 cells after synthesis and 11,716 once placed
+  and routed (its first whole run, ``22d3556``).
+- The block holds about 306,000 placed cells (305,854) with its 96 register
+  files, of which 61,338 are the tiles' hold buffers.
+
+The hold buffers are being reduced in a separate change. The size follows
+from the function alone: no logic is added to reach a size, and no function
+is cut to save one. The five-engine figures are from synthesis only, since
+no five-engine tile was placed.
+
 RTL freeze
 ----------
 
