@@ -1,0 +1,294 @@
+Integration notes
+=================
+
+``nebo_mlse`` is a hard block of 479.088 x 224.640 um on ASAP7. It takes 18
+samples per cycle of ``clk`` from the feed-forward equalizer on its west
+edge, and hands two LLRs per symbol to the FEC decoder on its east edge,
+140 cycles later. It is configured over a register port on its own clock,
+at the west end of the north edge. Inside are the top's own logic and six
+copies of the hardened tile ``mlse_tile``.
+
+The ports, registers, handshake and resets are specified in *Nebo-MLSE
+interface* (``doc/interface.rst``), and the arithmetic and the latency in
+*Nebo-MLSE design plan* (``doc/plan.rst``). These notes add what the chip
+needs to place, connect, time and power the block. ``make handoff`` writes
+its views into ``build/handoff``: GDS, abstract LEF, timing models at SS,
+TT and FF, netlist, SPEF, and the SDC of each mode.
+
+The block is **not signed off** yet (see `Open items`_). Figures come from
+the runs named beside them, and the layout figures from the build of
+``34de383`` unless another run is named.
+
+Outline
+-------
+
+The outline is a rectangle with its origin at the lower left corner, built
+in orientation ``N``. The tiles stand in one row, west to east.
+
+=====================  ======================================================
+Part                   Place (um)
+=====================  ======================================================
+Die                    0 to 479.088 east, 0 to 224.640 north
+West strip             x from 0 to 7.344, with the input stage, filter,
+                       configuration and register port (at its north end)
+Tile ``k`` (0 to 5)    x from 13.392 + 76.896 k, y from 4.320, each
+                       70.848 x 213.840, channels of 6.048 between them
+East strip             the last 4.320 of x, with the output register
+North margin           6.480 above the tiles, with the clock trunk
+South margin           4.320 below the tiles, with the scan pins
+=====================  ======================================================
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.024 um square on the die edge. Buses run in
+index order, the lowest index at the south end of a vertical edge and at
+the west end of a horizontal one.
+
+=====  ==================================  =====  ======================  ==============
+Edge   Pins, in order                      Layer  Span (um)               Pitch (um)
+=====  ==================================  =====  ======================  ==============
+West   ``in_valid``, ``in_data[0:125]``    M4     y 5.148 to 219.468      1.680 to 1.728
+East   ``out_valid``, ``out_llr[0:215]``   M4     y 4.812 to 219.804      0.960 to 1.008
+North  ``reg_clk``, ``reg_rst_n``,         M5     x 0.636 to 19.884       0.240 to 0.288
+       ``reg_req``, ``reg_we``,
+       ``reg_addr[0:5]``,
+       ``reg_wdata[0:31]``, ``reg_ack``,
+       ``reg_rdata[0:31]``
+North  ``clk``                             M5     x 239.532
+North  ``rst_n``                           M5     x 241.548
+South  ``scan_en``, ``scan_in[0:16]``      M5     x 1.020 to 19.452       1.056 to 1.104
+South  ``scan_out[0:16]``                  M5     x 459.660 to 477.996    1.104 to 1.152
+=====  ==================================  =====  ======================  ==============
+
+The samples enter over the tiles' height and the LLRs leave the same way,
+so the equalizer and the decoder should sit beside the west and east edges.
+``VDD`` and ``VSS`` are described in `Power`_.
+
+Clocks
+------
+
+``clk`` enters at the centre of the north edge. The top's tree runs along
+the north margin to the six tile clock pins and into both strips, and each
+tile has its own tree from its north clock pin over its four engine bands.
+``reg_clk`` clocks only the 74 flops of the register port's bus half and
+its synchronizers, in the west strip.
+
+The insertion delays below come from the flat view of the build of
+``34de383``. ``make flat-timing`` wrote each level's netlist and SPEF and
+passed in both modes at both corners. We then read the clock arrival at
+every register's clock pin in that view, the tiles' register files
+included. The ranges run from the earliest to the latest arrival with the
+5% derates.
+
+=======================================================  ================  ================
+Path                                                     SS (ps)           FF (ps)
+=======================================================  ================  ================
+``clk`` to the six tile clock pins                       119.5 to 145.5    75.2 to 90.2
+``clk`` to the 7,627 flops and 16 register files of      364.8 to 474.1    229.0 to 298.8
+each tile
+``clk`` to the top's 1,165 flops west of tile 0          399.5 to 468.0    242.1 to 284.9
+``clk`` to the top's 161 flops in the east strip         403.9 to 468.0    243.4 to 282.8
+``clk`` to the top's other 197 flops                     393.9 to 468.2    234.7 to 279.5
+``reg_clk`` to its 74 flops                              75.5 to 90.3      43.2 to 52.5
+=======================================================  ================  ================
+
+At SS the mean arrival is 404.9 to 410.6 ps in the six tiles and 432.8 ps
+at the top's own registers. The tree builder delays the top's registers to
+meet the tiles' registers, which it sees through the tiles' timing views.
+In the same flat view the worst path of the whole block has 30.4 ps of
+setup slack at SS, inside tile 5, and 15.1 ps of hold slack at FF, in the
+top's own logic.
+
+The port budgets are counted from the mean clock arrival at the top's own
+registers, as the SDC states. The timing models written by ``make handoff``
+count them from the clock edge at the pin, with the insertion delay inside
+the model. The chip times the block's ports with those models and sets no
+clock latency of its own for the block.
+
+Port budgets
+------------
+
+The budgets are given in *Port budgets* (``doc/plan_budgets.rst``),
+section Ports of the top. In short, the chip may spend 380 ps of the cycle
+before ``in_*`` and 425 ps after ``out_*`` (which see 10 fF of load), and
+8 ns either way on the register port. ``rst_n`` is bounded by one core
+period and has no hold check. In the shift mode every port has 4 ns.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the ``reg_clk`` half of the
+register port. Each is active low and passes a two-flop synchronizer of its
+own clock. No flop has an asynchronous reset, so both clocks must run while
+a reset pin is low. The edges at which each domain is in reset, and what
+happens to a handshake that meets a reset, are in *Nebo-MLSE interface*,
+section Resets. One edge with the pin low is enough.
+
+The core reset reaches the engines over the sample chain, one register per
+stage. Tile ``k``'s engines are in reset from ``5 + k`` edges after the
+core, so tile 5 follows the core by 10 edges. The accepted flags and the
+output register are cleared with the core, so no LLR of the tiles' state
+before the reset reaches ``out_llr``.
+
+A start-up runs as follows:
+
+1. Start ``clk`` and ``reg_clk``.
+2. Hold ``rst_n`` and ``reg_rst_n`` low for at least one edge of their own
+   clock, then release them.
+3. From the first ``reg_clk`` edge after the register-port reset, read
+   ``ID`` (``0x4D4C5301``) and ``LATENCY`` (140).
+4. Write ``COEF`` and ``LEVEL0`` to ``LEVEL3`` where the channel needs
+   other than the reset values.
+5. Write 1 to ``CTRL.enable``. Acceptance starts at the next edge of
+   ``clk`` after the write is served.
+
+Register port
+-------------
+
+The port is a four-phase request and acknowledge on ``reg_clk`` (50 MHz),
+and the registers are listed in *Nebo-MLSE interface*, sections Registers
+and Handshake. ``reg_ack`` rises within three ``reg_clk`` cycles of the edge
+that sampled the request, and ``clk`` must run at least four times as fast
+as ``reg_clk``. The request and the acknowledge cross inside the block
+through two-flop synchronizers, so the chip sees only ``reg_clk`` paths.
+
+Scan
+----
+
+Every flop is a scan flop, and the clock gates take ``scan_en`` as their
+test enable, so every flop shifts. ``scan_en`` high selects the shift mode,
+in which ``clk`` and ``reg_clk`` both run at 10 ns.
+
+===========  ===========  ==============  ==================================================
+Chains       Clock        Flops each      Path
+===========  ===========  ==============  ==================================================
+0 to 15      ``clk``      2,950 to 2,958  ``scan_in[i]``, 94 to 96 of the top's flops west
+                                          of the die's middle, chain ``i`` of tiles 0 to 5
+                                          (476 or 477 flops each), the top's flops east of
+                                          it, ``scan_out[i]``
+16           ``reg_clk``  74              ``scan_in[16]``, the register port's flops,
+                                          ``scan_out[16]``
+===========  ===========  ==============  ==================================================
+
+Chains 4, 5, 6, 8, 9, 10 and 11 have an odd length in the build of
+``34de383``.
+
+The flops have only an inverting output, so a chain of odd length inverts.
+No chain has an inverter of its own. ``make scan-top`` shifts a pattern
+through every chain of the routed netlists (``runs/scan_shift.rst``), and
+it passed on the build of ``34de383`` in 5,920 shift cycles. No capture
+patterns are generated for the block.
+
+LLRs to the FEC decoder
+-----------------------
+
+The LLR format is defined in *Nebo-MLSE design plan*, section LLRs, and the
+stream in *Nebo-MLSE interface*, section Sample and LLR streams. What the
+decoder sees:
+
+=======================  ================================================================
+Item                     Value
+=======================  ================================================================
+Lane ``l`` (0 to 17)     ``out_llr[12l+11:12l]``, the symbol of ``in_data[7l+6:7l]``
+Upper six bits           ``LLR(b1)``, two's complement
+Lower six bits           ``LLR(b0)``, two's complement
+Sign                     positive favours the bit value 0
+Range                    -31 to 31 (-32 never occurs)
+Gray map                 lowest level 00, then 01, 11, highest 10 (``b1 b0``)
+Alignment                the LLRs of the cycle sampled at edge ``n`` follow edge ``n + 140``
+Cycles not accepted      ``out_valid`` low and ``out_llr`` all 0
+=======================  ================================================================
+
+The latency is the same for every lane, window, tile and engine, and it can
+be read from ``LATENCY``. The decoder can align on ``out_valid`` or count
+140 cycles from ``in_valid``. The measurement is ``runs/latency.rst``.
+
+Power
+-----
+
+The top carries the supply over the whole die on straps of the layers'
+largest width, as in the DEF of the build of ``34de383``:
+
+=====  ===========  =======  ===================  ===================  ==============
+Layer  Direction    Width    ``VDD`` centres      ``VSS`` centres      Straps a rail
+=====  ===========  =======  ===================  ===================  ==============
+M8     east-west    2.0 um   y = 5.70 + 6.00 n    y = 2.70 + 6.00 n    37
+M9     north-south  2.0 um   x = 8.00 + 6.25 n    x = 5.00 + 6.25 n    76
+=====  ===========  =======  ===================  ===================  ==============
+
+The chip's grid joins the block on the M9 straps. The drop analysis of
+sign-off stands for that join by feeding each rail at points on every other
+M9 strap of the rail, every 25 um along it (``signoff/nebo_mlse.toml``,
+section ``[power]``):
+
+- ``VDD`` at x = 8.0 + 12.5 i and y = 6.25 + 25 j,
+- ``VSS`` at x = 5.0 + 12.5 i and y = 18.75 + 25 j,
+
+with i from 0 to 37 and j from 0 to 8, 342 points a rail. The chip must
+join each rail at least this densely, a point every 12.5 um across the die
+and every 25 um along it.
+
+The analysis holds every point at the typical corner's supply, 0.70 V on
+``VDD`` and 0 V on ``VSS``. The block's drop limit of 3% a rail (21 mV) is
+counted from there, 2.2% in the top and 0.8% in a tile, and the cells are
+timed at SS with 0.63 V. So once the drop is met, the chip must hold at
+least 0.63 + 2 x 0.021 = 0.672 V between ``VDD`` and ``VSS`` at the join
+points under the slow conditions. With the drop of the last whole run
+(30.7 mV on ``VDD`` and 34.9 mV on ``VSS``, ``9376b48``) the same
+arithmetic gives 0.696 V, nearly the full supply.
+
+The abstract that ``make handoff`` writes (``nebo_mlse.lef``, checked on the
+build of ``34de383``) gives ``VDD`` and ``VSS`` only where the M8 straps and
+the M1 and M2 rails meet the west and east edges, and covers M9 with one
+obstruction over the whole die. A chip flow that joins supplies by pin will
+therefore not find the M9 straps, which must be taken from the DEF or the
+GDS until the abstract gives them as pins.
+
+At the workload the block draws about 906.6 mW in the top's second whole
+run (``9376b48``). Each tile draws 149.9 mW (the tile's run on
+``2b73792``) and the top's own logic 7.2 mW. That is about 1.3 A on each rail, or 3.8 mA
+a join point. It is an estimate, at the typical corner, with the register
+files on their typical-only model and 1.5 mW added for each.
+
+Layers
+------
+
+=============  ===========================  =========================================
+Level          Signals                      Supply
+=============  ===========================  =========================================
+``mlse_tile``  M2 to M5                     rails on M1 and M2, straps on M5
+``nebo_mlse``  M2 to M7 (clock from M4)     rails on M1 and M2 in the strips and
+                                            channels, M6 straps over the tiles, M7,
+                                            M8 and M9 straps
+=============  ===========================  =========================================
+
+Over the block every layer up to M9 is taken. The M8 and M9 straps are 2 um
+wide with 1 to 1.25 um between them, which leaves no track for the chip's
+signals. The chip may land its own vias on the M9 straps, which is how its
+grid joins the block, and uses V9 and the pad layer above. Outside the
+outline every layer is the chip's.
+
+Open items
+----------
+
+These stand in ``tb/pending`` and concern the chip:
+
+- ``nebo_mlse:ir``. The static drop misses the top's 2.2% share, with
+  4.39% on ``VDD`` and 4.98% on ``VSS`` (``9376b48``). The worst nodes are
+  the tiles' centres, where the analysis places each tile's whole 150 mW on
+  M1. Whether it should spread that current over the tiles' 72 M5 straps a
+  rail has not been checked. Until the drop is met, the chip cannot count
+  on the block's 3%, see `Power`_.
+- ``nebo_mlse:gatesim:final/*``. Gate simulation of the routed top fails
+  from two of its three random start states. The tiles' schedule checks, an
+  assertion in the tiles' RTL, fire at 4 ns, before the bench's reset has
+  reached the tiles and before any output is judged. The runs from the
+  other two start states pass. Read from the RTL, the outputs stay 0 until
+  the first cycle accepted after the reset, because the accepted flags that
+  gate them are cleared with the core. A chip simulation that takes the
+  tiles as RTL from a random state will show the same errors until the
+  checks wait for the reset.
+
+Beyond these, the DRC check of the top's last whole run had not finished
+when it was recorded (``runs/top_signoff.rst``).
