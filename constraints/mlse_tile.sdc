@@ -52,9 +52,12 @@ set chain_inputs [get_ports {tile_id* sample_in_* level_in* reset_in llr_in_*}]
 set chain_outputs [get_ports {sample_out_* level_out* reset_out llr_out_*}]
 set chain_delay [expr {$mode eq "shift" ? 4000.0 : 450.0}]
 set_input_delay {*}$outside -max $chain_delay $chain_inputs
-set_input_delay {*}$outside -min 0 $chain_inputs
+# The hold side is split as well. A chain output must stay 40 ps past the
+# mean clock arrival, which its flop's clock-to-output gives, and a chain
+# input counts on that 40 ps from the neighbour.
+set_input_delay {*}$outside -min 40 $chain_inputs
 set_output_delay {*}$outside -max $chain_delay $chain_outputs
-set_output_delay {*}$outside -min 0 $chain_outputs
+set_output_delay {*}$outside -min -40 $chain_outputs
 
 # SCAN
 set scan_delay [expr {0.4 * $core_period}]

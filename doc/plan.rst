@@ -284,6 +284,38 @@ configuration registers. Each tile has 16 chains from its west edge to its east
 edge. Top chain ``i`` (0 to 15) runs through the top's west flops, tiles 0 to 5 and
 the top's east flops to ``scan_out[i]``, and chain 16 holds the ``reg_clk`` flops.
 
+A tile's chains are stitched by location after placement and again once its
+clock tree is built. The second stitch cuts the clock leaves by height into 16
+groups and runs each chain west to east through its group, one leaf after the
+other, so that only about 460 of the 7,627 links join flops of different
+leaves. Links inside a leaf meet shift-mode hold without buffers.
+
+Hold margin
+-----------
+
+Hold is repaired after the clock tree against the placement's wire estimate,
+with a margin on top of the 8 ps hold uncertainty. The margin covers what the
+later steps take from that slack, as measured on the tile:
+
+===============================================  ==============  =======================
+Gap                                              Measured        Run
+===============================================  ==============  =======================
+Repair estimate to routed extraction, FF         3.9 ps          margin 10 ps, ``tile-08``
+                                                 2.2 ps          margin 20 ps, ``tile-11``
+                                                 1.3 ps          margin 6 ps, ``tile-12``
+Flow's routed timing to sign-off, FF             0.2 ps          ``tile-10`` and sign-off of ``2b73792``
+Tile alone to the flat top, FF                   -0.7 ps         ``runs/flat_timing.rst``
+===============================================  ==============  =======================
+
+The largest gaps add up to 4.1 ps, so ``HOLD_SLACK_MARGIN`` is 6 ps at both
+levels. The repair after global routing then mends only paths that miss hold,
+with a margin just under zero, and misses left after detailed routing are
+mended by the ECO stage on the routed database.
+
+The register files need 50 ps of hold on every input at every corner, while
+their input paths keep over 300 ps of setup slack at SS. Their clock buffers
+are therefore driven two levels above the nearest register leaf of the tree.
+
 Floorplan
 ---------
 

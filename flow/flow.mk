@@ -106,7 +106,7 @@ $(TILE_PLACE_STAMP): | $(TILE_FLOOR_STAMP)
 	touch $@
 
 TILE_CTS_STAMP   := $(TILE_DIR)/cts/stamp.$(call hash_of,$(TILE_PLACE_STAMP) flow/mlse_tile/clock_tree.mk \
-	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl $(TILE_SDC))
+	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl flow/common/scan_restitch.tcl $(TILE_SDC))
 TILE_GRT_STAMP   := $(TILE_DIR)/grt/stamp.$(call hash_of,$(TILE_CTS_STAMP) flow/mlse_tile/route.mk flow/common/post_global_route.tcl)
 TILE_ROUTE_STAMP := $(TILE_DIR)/route/stamp.$(call hash_of,$(TILE_GRT_STAMP))
 TILE_FINAL_STAMP := $(TILE_DIR)/final/stamp.$(call hash_of,$(TILE_ROUTE_STAMP))

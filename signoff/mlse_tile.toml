@@ -30,16 +30,18 @@ modes = ["func", "shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# A chain input counts on the 40 ps that the neighbour's chain output must
+# hold past the mean clock arrival (output -min of -40 ps).
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.040, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.040, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

@@ -2,8 +2,7 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # Each macro gets a leaf buffer of its own beside its clock pins, driven
-# from the net that feeds the nearest register leaf, so that it is clocked
-# with the registers. A register leaf that took the macro pins directly
+# from the branch of the nearest register leaf. A register leaf that took the macro pins directly
 # would carry their wires too (some 25 fF a pin) and miss the slew limit.
 # Only leaves that reach the clock root through buffers alone are taken, so
 # no macro is clocked behind a clock gate.
@@ -52,6 +51,12 @@ if {[llength $::detached_clock_pins]} {
         dict lappend pins_of $inst_name $pin_name
     }
     set buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
+
+    # The register files need 50 ps of hold on every input at every corner,
+    # while their input paths keep over 300 ps of setup slack at SS. Taking
+    # their clock some tree levels above the register leaf meets part of
+    # that hold with clock skew rather than with buffers on every input.
+    set advance [expr {[info exists ::env(CLOCK_MACRO_ADVANCE)] ? $::env(CLOCK_MACRO_ADVANCE) : 0}]
     set index 0
     dict for {inst_name pin_names} $pins_of {
         set macro [$block findInst $inst_name]
@@ -76,6 +81,11 @@ if {[llength $::detached_clock_pins]} {
             }
         }
         set parent [[$nearest findITerm A] getNet]
+        for {set level 0} {$level < $advance} {incr level} {
+            if {[$parent getName] eq $::clock_root_net} break
+            set driver [driver_of $parent]
+            set parent [[[$driver getInst] findITerm A] getNet]
+        }
 
         set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$index"]
         $buffer setLocation $x $y
@@ -92,6 +102,11 @@ if {[llength $::detached_clock_pins]} {
     global_connect
     detailed_placement
     utl::info FLW 52 "gave $index macros a clock leaf of their own"
+}
+
+# SCAN CHAINS
+if {[info exists ::env(SCAN_RESTITCH_TCL)]} {
+    source $::env(SCAN_RESTITCH_TCL)
 }
 
 # FUNCTIONAL MODE

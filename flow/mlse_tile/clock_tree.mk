@@ -11,3 +11,11 @@ export PRE_CTS_TCL            = $(ROOT_DIR)/flow/common/pre_clock_tree.tcl
 export POST_CTS_TCL           = $(ROOT_DIR)/flow/common/post_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
+# The register files take their clock two tree levels above their register
+# leaf. That saves about a third of the hold buffers, most of them on the
+# register files' inputs, which need 50 ps of hold at every corner.
+export CLOCK_MACRO_ADVANCE    = 2
+
+# SCAN CHAINS
+# The chains are stitched again by clock leaf once the tree stands.
+export SCAN_RESTITCH_TCL = $(ROOT_DIR)/flow/common/scan_restitch.tcl

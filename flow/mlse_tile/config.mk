@@ -41,7 +41,9 @@ export PLACE_DENSITY          = 0.68
 export DONT_BUFFER_PORTS      = 0
 export POST_GLOBAL_PLACE_TCL  = $(ROOT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS            = 16
-export HOLD_SLACK_MARGIN      = 20
+# The hold margin covers the gaps between the repair's estimate, the routed
+# extraction and sign-off (doc/plan.rst, Hold margin).
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
 

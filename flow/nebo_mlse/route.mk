@@ -19,3 +19,11 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 
 # GDS
 export ADDITIONAL_GDS = $(ROOT_DIR)/build/mlse_tile/final/mlse_tile.gds
+
+# HOLD AFTER GLOBAL ROUTE
+# Hold was repaired with its margin after the clock tree. The repair after
+# global routing mends only real misses: with a margin just under zero it
+# leaves alone the paths that already meet hold (tools/README.rst).
+ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
+export HOLD_SLACK_MARGIN = -0.001
+endif
