@@ -31,9 +31,16 @@ the channel wire (under 5 ps for 6 um on M4), the load of the neighbour's
 input buffer and the skew between the registers of two tiles, which the top's
 clock trunk must hold under about 40 ps.
 
-The hold side is 0 ps on both ends, so a path that leaves a flop and reaches
-the pin in any time meets it, and hold across the channel is checked at the
-top with the tiles' fast views.
+The hold side is split the same way. A chain output must not change until
+40 ps after the mean clock arrival (an output ``-min`` of -40 ps), and a chain
+input counts on those 40 ps (an input ``-min`` of 40 ps). The output's flop
+gives most of it by its own clock-to-output, about 50 ps at FF for an SDFHx1
+with its output buffer, and hold repair pads the rest where an output flop
+sits on an early leaf. With 0 ps on both ends, every chain input carried the
+whole hold of the path in buffers, about 1,200 of them in each tile, while the
+flat view of the top showed 52 to 58 ps of hold slack on every path between
+tiles at FF (``runs/flat_timing.rst``). Hold across the channel is still
+checked at the top with the tiles' fast views and in the flat view.
 
 Scan ports of the tile
 ----------------------
