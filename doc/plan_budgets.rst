@@ -34,9 +34,9 @@ clock trunk must hold under about 40 ps.
 The hold side is split the same way. A chain output must not change until
 40 ps after the mean clock arrival (an output ``-min`` of -40 ps), and a chain
 input counts on those 40 ps (an input ``-min`` of 40 ps). The output's flop
-gives most of it by its own clock-to-output, about 50 ps at FF for an SDFHx1
-with its output buffer, and hold repair pads the rest where an output flop
-sits on an early leaf. With 0 ps on both ends, every chain input carried the
+gives it by its own delay, 85 ps at FF from its clock pin to the port for
+``sample_out_data[5]`` (flop, inverter and output buffer), and hold repair
+pads the output where its flop sits on an early leaf. With 0 ps on both ends, every chain input carried the
 whole hold of the path in buffers, about 1,200 of them in each tile, while the
 flat view of the top showed 52 to 58 ps of hold slack on every path between
 tiles at FF (``runs/flat_timing.rst``). Hold across the channel is still
