@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps",
-      "+test=core_reset",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_handshake",
       "+test=reg_reset",
       "+test=registers",

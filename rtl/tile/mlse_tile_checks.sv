@@ -23,20 +23,30 @@ module mlse_tile_checks
   localparam int StartLane [3] = '{0, 12, 6};
 
   // ARMING
-  // The checks start with the first reset. A flag would not do, since flops can
-  // power up in any state: a code that only the reset loads is taken instead.
-  localparam logic [31:0] ArmedCode = 32'h5A3C_96E1;
+  // The checks start 16 cycles after the engine's reset last fell. At power-up the
+  // reset and frame registers ahead of the tile hold arbitrary values, so the first
+  // reset seen here can be a stale bit with stray frame markers behind it. The pin's
+  // reset passes at most 12 registers to reach a tile and follows such a bit within
+  // 11 cycles, which restarts the count.
+  // A flag would not do for the first reset, since flops can power up in any
+  // state: a code that only the reset loads is taken instead.
+  localparam logic [31:0] ArmedCode    = 32'h5A3C_96E1;
+  localparam int          SettleCycles = 16;
 
   logic [31:0] arm_code;
+  logic [4:0]  settle;               // cycles since the reset fell, saturating
   logic        check;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       arm_code <= ArmedCode;
+      settle   <= '0;
+    end else if (settle != 5'(SettleCycles)) begin
+      settle <= settle + 5'd1;
     end
   end
 
-  assign check = !reset && arm_code == ArmedCode;
+  assign check = !reset && arm_code == ArmedCode && settle == 5'(SettleCycles);
 
   // WINDOW MEMORY
   always_ff @(posedge clk) begin
