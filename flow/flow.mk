@@ -60,6 +60,20 @@ write_def = DB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) flow/common/write_def.tcl > $(
 route_clean = test ! -s $(abspath build/$(1)/orfs/reports/asap7/$(1)/base)/5_route_drc.rpt \
 	|| { echo "$(1): the router left $$(grep -c '^violation' build/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt) violations"; exit 1; }
 
+# ECO on the routed database, one mode and corner a session, each step
+# reading the last one's result. The routed database is kept beside it.
+eco_step = SIGNOFF_MODE=$(3) ECO_LIBS="$(4)" ROUTED_DB=$(5) ECO_DB=$(6) ECO_DIR=$(abspath $(1)) \
+	PROJECT_SDC=$(2) KIT_DIR=$(KIT_DIR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DETAILED_ROUTE_END_ITERATION=64 \
+	FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L" $(PNR_RUN) flow/common/eco.tcl > $(1)/$(3)_$(7).log 2>&1 \
+	|| { tail -20 $(1)/$(3)_$(7).log; exit 1; }
+run_eco = test -f $(2)/5_route_routed.odb || cp $(2)/5_route.odb $(2)/5_route_routed.odb ; \
+	$(call eco_step,$(1),$(3),func,$(4),$(2)/5_route_routed.odb,$(1)/func_fast.odb,fast) ; \
+	$(call eco_step,$(1),$(3),shift,$(4),$(1)/func_fast.odb,$(1)/shift_fast.odb,fast) ; \
+	$(call eco_step,$(1),$(3),func,$(5),$(1)/shift_fast.odb,$(1)/func_slow.odb,slow) ; \
+	$(call eco_step,$(1),$(3),shift,$(5),$(1)/func_slow.odb,$(2)/5_route.odb,slow) ; \
+	grep -h "FLW-007" $(1)/*.log
+ECO_HOLD_MARGIN ?= 0
+
 # Negative slack in a timing report fails the target.
 slack_met = awk '/^worst slack/ { if ($$4 < 0) bad = 1; print FILENAME ": " $$0 } END { exit bad }' $(1)
 
@@ -109,35 +123,43 @@ TILE_CTS_STAMP   := $(TILE_DIR)/cts/stamp.$(call hash_of,$(TILE_PLACE_STAMP) flo
 	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl flow/common/scan_restitch.tcl $(TILE_SDC))
 TILE_GRT_STAMP   := $(TILE_DIR)/grt/stamp.$(call hash_of,$(TILE_CTS_STAMP) flow/mlse_tile/route.mk flow/common/post_global_route.tcl)
 TILE_ROUTE_STAMP := $(TILE_DIR)/route/stamp.$(call hash_of,$(TILE_GRT_STAMP))
-TILE_FINAL_STAMP := $(TILE_DIR)/final/stamp.$(call hash_of,$(TILE_ROUTE_STAMP))
+TILE_ECO_STAMP   := $(TILE_DIR)/eco/stamp.$(call hash_of,$(TILE_ROUTE_STAMP) flow/common/eco.tcl)
+TILE_FINAL_STAMP := $(TILE_DIR)/final/stamp.$(call hash_of,$(TILE_ECO_STAMP))
 
 cts-tile: $(TILE_CTS_STAMP)
 grt-tile: $(TILE_GRT_STAMP)
 route-tile: $(TILE_ROUTE_STAMP)
+eco-tile: $(TILE_ECO_STAMP)
 final-tile: $(TILE_FINAL_STAMP)
 
 $(TILE_CTS_STAMP): | $(TILE_PLACE_STAMP)
-	rm -rf $(TILE_DIR)/cts $(TILE_DIR)/grt $(TILE_DIR)/route $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/cts
+	rm -rf $(TILE_DIR)/cts $(TILE_DIR)/grt $(TILE_DIR)/route $(TILE_DIR)/eco $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/cts
 	$(call orfs,mlse_tile) clean_cts clean_route do-cts
 	$(call write_def,$(TILE_RESULTS)/4_cts.odb,$(TILE_DIR)/cts/mlse_tile.def)
 	$(call stage_time,mlse_tile,4_1_cts,$(TILE_DIR)/cts)
 	touch $@
 
 $(TILE_GRT_STAMP): | $(TILE_CTS_STAMP)
-	rm -rf $(TILE_DIR)/grt $(TILE_DIR)/route $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/grt
+	rm -rf $(TILE_DIR)/grt $(TILE_DIR)/route $(TILE_DIR)/eco $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/grt
 	$(call orfs,mlse_tile) clean_route do-5_1_grt
 	$(call stage_time,mlse_tile,5_1_grt,$(TILE_DIR)/grt)
 	touch $@
 
 $(TILE_ROUTE_STAMP): | $(TILE_GRT_STAMP)
-	rm -rf $(TILE_DIR)/route $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/route
+	rm -rf $(TILE_DIR)/route $(TILE_DIR)/eco $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/route
 	$(call orfs,mlse_tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_routed.odb
 	$(call write_def,$(TILE_RESULTS)/5_route.odb,$(TILE_DIR)/route/mlse_tile.def)
 	$(call stage_time,mlse_tile,5_2_route,$(TILE_DIR)/route)
 	$(call route_clean,mlse_tile)
 	touch $@
 
-$(TILE_FINAL_STAMP): | $(TILE_ROUTE_STAMP)
+$(TILE_ECO_STAMP): | $(TILE_ROUTE_STAMP)
+	rm -rf $(TILE_DIR)/eco $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/eco
+	$(call run_eco,$(TILE_DIR)/eco,$(TILE_RESULTS),$(TILE_SDC),$(call corner_libs,FF) $(MACRO_LIB),$(SS_CELL_LIBS) $(MACRO_LIB))
+	touch $@
+
+$(TILE_FINAL_STAMP): | $(TILE_ECO_STAMP)
 	rm -rf $(TILE_DIR)/final && mkdir -p $(TILE_DIR)/final
 	$(call orfs,mlse_tile) do-finish do-gds
 	cp $(TILE_RESULTS)/6_final.def $(TILE_DIR)/final/mlse_tile.def
@@ -162,7 +184,7 @@ $(TILE_VIEW_STAMP): | $(TILE_FINAL_STAMP)
 	$(call view,fast,FF)
 	touch $@
 
-.PHONY: kit synth-tile place-tile cts-tile grt-tile route-tile final-tile views-tile
+.PHONY: kit synth-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile views-tile
 
 # REPORTS AND PICTURES
 SLOW_TIMING_LIBS = $(SS_CELL_LIBS) $(MACRO_LIB)
@@ -233,36 +255,44 @@ TOP_CTS_STAMP   := $(TOP_DIR)/cts/stamp.$(call hash_of,$(TOP_PLACE_STAMP) flow/n
 	flow/common/pre_clock_tree.tcl flow/common/post_clock_tree.tcl $(TOP_SDC))
 TOP_GRT_STAMP   := $(TOP_DIR)/grt/stamp.$(call hash_of,$(TOP_CTS_STAMP) flow/nebo_mlse/route.mk flow/common/post_global_route.tcl)
 TOP_ROUTE_STAMP := $(TOP_DIR)/route/stamp.$(call hash_of,$(TOP_GRT_STAMP))
-TOP_FINAL_STAMP := $(TOP_DIR)/final/stamp.$(call hash_of,$(TOP_ROUTE_STAMP) flow/nebo_mlse/final_rc.tcl $(TILE_FINAL_STAMP))
+TOP_ECO_STAMP   := $(TOP_DIR)/eco/stamp.$(call hash_of,$(TOP_ROUTE_STAMP) flow/common/eco.tcl $(TILE_VIEW_STAMP))
+TOP_FINAL_STAMP := $(TOP_DIR)/final/stamp.$(call hash_of,$(TOP_ECO_STAMP) flow/nebo_mlse/final_rc.tcl $(TILE_FINAL_STAMP))
 
 cts-top: $(TOP_CTS_STAMP)
 grt-top: $(TOP_GRT_STAMP)
 route-top: $(TOP_ROUTE_STAMP)
+eco-top: $(TOP_ECO_STAMP)
 final-top: $(TOP_FINAL_STAMP)
 
 $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
-	rm -rf $(TOP_DIR)/cts $(TOP_DIR)/grt $(TOP_DIR)/route $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/cts
+	rm -rf $(TOP_DIR)/cts $(TOP_DIR)/grt $(TOP_DIR)/route $(TOP_DIR)/eco $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/cts
 	$(call orfs,nebo_mlse) clean_cts clean_route do-cts
 	$(call write_def,$(TOP_RESULTS)/4_cts.odb,$(TOP_DIR)/cts/nebo_mlse.def)
 	$(call stage_time,nebo_mlse,4_1_cts,$(TOP_DIR)/cts)
 	touch $@
 
 $(TOP_GRT_STAMP): | $(TOP_CTS_STAMP)
-	rm -rf $(TOP_DIR)/grt $(TOP_DIR)/route $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/grt
+	rm -rf $(TOP_DIR)/grt $(TOP_DIR)/route $(TOP_DIR)/eco $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/grt
 	$(call orfs,nebo_mlse) clean_route do-5_1_grt
 	$(call stage_time,nebo_mlse,5_1_grt,$(TOP_DIR)/grt)
 	touch $@
 
 $(TOP_ROUTE_STAMP): | $(TOP_GRT_STAMP)
-	rm -rf $(TOP_DIR)/route $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/route
+	rm -rf $(TOP_DIR)/route $(TOP_DIR)/eco $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/route
 	$(call orfs,nebo_mlse) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	$(call write_def,$(TOP_RESULTS)/5_route.odb,$(TOP_DIR)/route/nebo_mlse.def)
 	$(call stage_time,nebo_mlse,5_2_route,$(TOP_DIR)/route)
 	$(call route_clean,nebo_mlse)
 	touch $@
 
 # The tile's GDS is merged into the top's.
-$(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP) $(TILE_FINAL_STAMP)
+$(TOP_ECO_STAMP): | $(TOP_ROUTE_STAMP)
+	rm -rf $(TOP_DIR)/eco $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/eco
+	$(call run_eco,$(TOP_DIR)/eco,$(TOP_RESULTS),$(TOP_SDC),$(call corner_libs,FF) $(MACRO_LIB) $(TILE_VIEWS)/mlse_tile_fast.lib,$(SS_CELL_LIBS) $(MACRO_LIB) $(TILE_VIEWS)/mlse_tile_slow.lib)
+	touch $@
+
+$(TOP_FINAL_STAMP): | $(TOP_ECO_STAMP) $(TILE_FINAL_STAMP)
 	rm -rf $(TOP_DIR)/final && mkdir -p $(TOP_DIR)/final
 	$(call orfs,nebo_mlse) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/nebo_mlse.def
@@ -286,7 +316,7 @@ picture-top: $(TOP_PLACE_STAMP)
 picture-top-final: $(TOP_FINAL_STAMP)
 	$(call picture,$(TOP_DIR)/final/nebo_mlse.def,$(TOP_DIR)/final/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
 
-.PHONY: synth-top place-top cts-top grt-top route-top final-top timing-top timing-top-final picture-top picture-top-final
+.PHONY: synth-top place-top cts-top grt-top route-top eco-top final-top timing-top timing-top-final picture-top picture-top-final
 
 # SIGN-OFF BEFORE ROUTING
 early-tile: $(TILE_PLACE_STAMP)
