@@ -24,6 +24,11 @@ EQ_VERSION      := 0.14.0
 # laypnr draws no picture, so pictures come from OpenROAD itself.
 VIEWER_RUN       = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# DROP ANALYSIS
+# laypnr's drop analysis reads 13.7% where sign-off's reads 4.39% for the
+# same tile currents, so the own drop check runs on OpenROAD, as sign-off does.
+GRID_RUN         = openroad -no_init -threads $(THREADS) -exit
+
 # VERSION CHECK
 # Targets here leave the including Makefile's default goal alone.
 tools_default_goal := $(.DEFAULT_GOAL)
