@@ -356,8 +356,17 @@ die is narrower than the 515 um first planned.
 - The static IR-drop limit of 3% is shared as 2.2% for the top and 0.8% for a
   tile, with each macro at 1.5 mW. A tile draws about 150 mW (the sign-off's
   estimate from the workload run), so the six tiles draw about 0.9 W over
-  0.11 mm2. The top's drop is judged with bumps on M9 every 12.5 um across and
-  25 um along the die for each rail, which the chip's bump plan must give.
+  0.11 mm2, 1.3 A on each rail.
+- The top's drop is judged with ideal supplies on its M9 straps every 12.5 um
+  across and 25 um along the die for each rail (342 points a rail). They stand
+  for the chip's own grid, which must join every second M9 strap of each rail
+  at that spacing and hold the supply there within its own share of the 3%.
+  That is denser than any bump plan, so the chip's grid carries the current
+  between its bumps and these points.
+- Each tile takes its supply over 24 M5 straps a rail, 2.88 um apart and
+  213.8 um long. The top's M6 straps cross them every 3.24 um over the tiles
+  (66 crossings a strap) and reach M7 and the M8 and M9 straps above. A tile's
+  200 mA a rail therefore enter it at some 1,600 crossings of 0.13 mA each.
 
 Size
 ----

@@ -48,3 +48,25 @@ flat-timing: $(call stage_stamp,$(FLAT_STAGE),TILE) $(call stage_stamp,$(FLAT_ST
 	test ! -f $(FLAT_DIR)/failed
 
 .PHONY: scan-tile scan-top flat-timing
+
+# IR DROP WITH SPREAD TILE CURRENT
+# Sign-off's drop analysis feeds each tile's current into one node of each of
+# its supply pin shapes. This check runs the same grid with the tile's current
+# spread over its M5 straps. It reads a whole sign-off run of both levels: the
+# cells' power from the top's power report and the tile's power from the
+# tile's report.
+IR_DIR      := build/ir_spread
+IR_SINKS    ?= spread
+IR_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEF) $(TILE_VIEWS)/mlse_tile.lef
+
+ir-spread: $(TOP_FINAL_STAMP)
+	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	$(PYTHON) scripts/power_sources.py signoff/nebo_mlse.toml > $(IR_DIR)/sources.tcl
+	$(PYTHON) scripts/ir_inputs.py build/signoff/mlse_tile/report.json signoff/nebo_mlse.limits.toml > $(IR_DIR)/inputs.sh
+	. $(IR_DIR)/inputs.sh && LEF_FILES="$(IR_LEFS)" DEF_FILE=$(TOP_DIR)/final/nebo_mlse.def \
+		POWER_TSV=build/signoff/nebo_mlse/power/instances.tsv SOURCES_TCL=$(IR_DIR)/sources.tcl \
+		OUT_DIR=$(abspath $(IR_DIR)) IR_SINKS=$(IR_SINKS) $(GRID_RUN) scripts/ir_spread.tcl > $(IR_DIR)/run.log 2>&1 \
+		; status=$$? ; grep "^IR SPREAD" $(IR_DIR)/run.log ; test $$status -eq 0 && test $$(grep -c "^IR SPREAD PASS" $(IR_DIR)/run.log) -eq 2
+
+.PHONY: ir-spread

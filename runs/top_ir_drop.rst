@@ -1,0 +1,98 @@
+Static IR drop of the top
+=========================
+
+Sign-off's ``ir`` check of the top failed on ``9376b48`` with 4.39% on VDD and
+4.98% on VSS against the top's 2.2%. We ran it again on the top of run
+``top-13`` (commit ``3d977e8``, the tile with fewer hold buffers) with the
+same grid and sources, and with each tile at 150 mW, since the top's check
+takes a tile's power from the tile's own whole run:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 540 s
+           fail drop/VDD: 4.3903 % (at most 2.2), 30.7 mV at g_tile[2].u_tile (202.008, 111.24)
+           fail drop/VSS: 4.9833 % (at most 2.2), 34.9 mV at g_tile[1].u_tile (124.92, 111.24)
+
+Where the current enters
+------------------------
+
+The worst node is the tile's own terminal, on M1 at the tile's middle. The
+check writes each segment's current in ``ir/VDD.current.csv``. Inside tile 2
+(x from 167.2 to 238.0 um) the only segments that carry its current are the
+tile's M5 supply pins, which the top sees as wires. Along the strap at
+x = 197.688 um the current is:
+
+.. code-block:: text
+
+   M5,197.6880,4.3320,M5,197.6880,6.5160,2.735e-03
+   M5,197.6880,106.9560,M5,197.6880,110.1960,8.809e-04
+   M5,197.6880,110.1960,M5,197.6880,111.2400,3.784e-03
+   M5,197.6880,111.2400,M5,197.6880,113.4360,2.345e-03
+   M5,197.6880,113.4360,M5,197.6880,116.6760,3.564e-04
+   M5,197.6880,217.1160,M5,197.6880,218.1480,3.364e-03
+
+and between y = 35 and 85 um it is under 1 uA. The 24 VDD straps of the tile
+all look like this. The current enters each strap at three nodes only: the
+middle of the strap (y = 111.24 um, the tile's middle row) and its two ends,
+which are the middles of the LEF's three pin shapes for each strap (the full
+strap and a 24 nm stub at each end). The 48 segments next to the middle row
+carry 0.107 A of the tile's 0.214 A. So the analysis feeds a hardened block's
+current into one node of each of its supply pin shapes, not along them, and
+each strap's current crowds into the micron next to the tile's middle. In the
+tile itself the cells draw it all along the strap.
+
+Drop along the worst path, from the currents in the file and the sheet
+resistances of the check (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square):
+
+===========================================================  =========  ========
+Stretch (tile 2, strap at x = 197.688 um)                    Current    Drop
+===========================================================  =========  ========
+M5, middle node to the M6 crossing at y = 110.196 um, 1.04 um  3.78 mA    15.2 mV
+M6, 0.33 um to the M7 strap                                  4.58 mA    2.0 mV
+M7, 1.91 um to the M8 strap                                  5.06 mA    6.7 mV
+M8, 3.1 um to the first via up to M9                         up to 7.5  3.0 mV
+V5 to V8 and M9 to the sources (the rest)                               3.8 mV
+Total at the tile's middle                                              30.7 mV
+===========================================================  =========  ========
+
+Half of the drop lies in one micron of a tile pin next to the point where the
+analysis puts the current, and most of the rest in the few vias and straps
+that carry one strap's whole share up from there.
+
+Own check with the current spread
+---------------------------------
+
+``make ir-spread`` (``scripts/ir_spread.tcl``) runs the same analysis on the
+same layout: the kit's sheet and via resistances as the check uses them, the
+342 sources of each rail, and the cells' power from the top's power report.
+Each tile's power is shared over 1,584 current sinks a rail, one at each
+crossing of its 24 M5 straps with the top's 66 M6 straps. With
+``IR_SINKS=centre`` it puts one sink on each strap at the tile's middle
+instead, which is how the check feeds a tile, and it then reproduces the
+check's figure and fails:
+
+.. code-block:: text
+
+   IR SPREAD FAIL VDD: 4.384% (30.7 mV) at ir_sink_g_tile\[2\].u_tile_VDD_23 M1 (168.8880, 111.2400), limit 2.2%
+   IR SPREAD PASS VDD: 1.394% (9.8 mV) at clkbuf_10_0__f_clk M1 (11.8260, 154.7100), limit 2.2%
+
+=======================================  ===============  ===============
+Figure (tiles at 148.4 mW, ``top-13``)   VDD              VSS
+=======================================  ===============  ===============
+Sign-off's check (tiles at 150 mW)       4.39%            4.98%
+Own check, current at the middle         4.38%            5.07% (150 mW)
+Own check, current spread                1.39%            1.47%
+Worst tile pin, current spread           0.94%            0.94%
+=======================================  ===============  ===============
+
+With the current spread, the worst node is no longer in a tile but on the M1
+rails of the west strip's cells, and the tiles' pins stay within 6.6 mV. The
+top's grid needs no change for the specification's limit, and we left it as
+it is. The item stays in ``tb/pending`` under a reason that starts with
+``tool:``, and ``make ir-spread`` stands in for it after each whole sign-off
+run.
+
+Not checked: the tile's own drop (0.60% in its own run) adds to these
+figures, so a cell in a tile sees about 1.5% at most, against the 3% of the
+specification. The power of both levels is an estimate, since the register
+files have a typical-only view.
