@@ -9,8 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # carry the supply over the whole die and take the bumps on M9, 25 um apart on
 # each rail. The six tiles draw about 0.9 W, so M8 and M9 straps have the
 # layers' largest width of 2 um, 6 um apart.
-# Straps over 1 um wide need 1 um between them on M8 and M9.
-define_pdn_grid -name core -voltage_domains CORE
+# Straps over 1 um wide need 1 um between them on M8 and M9. The M9 straps
+# are the top's supply pins, where the chip's grid joins it.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.16
