@@ -60,6 +60,6 @@ handoff: views-tile views-top modes-tile modes-top
 signoff: views-tile final-top
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS)
-	$(MAKE) --no-print-directory tests checks scan-tile scan-top flat-timing
+	$(MAKE) --no-print-directory tests checks scan-tile scan-top flat-timing ir-spread
 
 .PHONY: help handoff bench layout-tile layout-top mutants place route early checks equivalence ci-steps ci signoff
