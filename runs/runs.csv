@@ -23,4 +23,5 @@ top-11,nebo_mlse,22d3556,routed,51.3,0.0,15.6,0,0,not measured,tile_ir_drop.rst
 top-12,nebo_mlse,9376b48,routed,66.8,0.0,15.1,0,0,not measured,top_signoff.rst
 tile-11,mlse_tile,5af85b1,routed,not kept,0.0,17.8,0,0,not kept,tile_hold_buffers.rst
 tile-12,mlse_tile,3d977e8,routed,47.4,0.0,5.2,0,0,9885,tile_hold_buffers.rst
-top-13,nebo_mlse,3d977e8,routed,56.1,0.0,3.8,0,0,not measured,top_ir_drop.rst
+top-13,nebo_mlse,3d977e8,routed,not timed,not timed,not timed,0,0,not measured,top_ir_drop.rst
+top-14,nebo_mlse,a04985b,routed,56.1,0.0,3.8,0,0,not measured,eco.rst
