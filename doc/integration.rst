@@ -232,24 +232,26 @@ and every 25 um along it.
 The analysis holds every point at the typical corner's supply, 0.70 V on
 ``VDD`` and 0 V on ``VSS``. The block's drop limit of 3% a rail (21 mV) is
 counted from there, 2.2% in the top and 0.8% in a tile, and the cells are
-timed at SS with 0.63 V. So once the drop is met, the chip must hold at
-least 0.63 + 2 x 0.021 = 0.672 V between ``VDD`` and ``VSS`` at the join
-points under the slow conditions. With the drop of the last whole run
-(30.7 mV on ``VDD`` and 34.9 mV on ``VSS``, ``9376b48``) the same
-arithmetic gives 0.696 V, nearly the full supply.
+timed at SS with 0.63 V. The chip must therefore hold at least
+0.63 + 2 x 0.021 = 0.672 V between ``VDD`` and ``VSS`` at the join points
+under the slow conditions.
 
-The abstract that ``make handoff`` writes (``nebo_mlse.lef``, checked on the
-build of ``34de383``) gives ``VDD`` and ``VSS`` only where the M8 straps and
-the M1 and M2 rails meet the west and east edges, and covers M9 with one
-obstruction over the whole die. A chip flow that joins supplies by pin will
-therefore not find the M9 straps, which must be taken from the DEF or the
-GDS until the abstract gives them as pins.
+Sign-off's own drop check feeds each tile's current into one node of each of
+its supply pins and misses the top's share for that reason
+(``runs/top_ir_drop.rst``). With the tiles' current spread over their straps,
+``make ir-spread`` reads 1.39% on ``VDD`` and 1.47% on ``VSS`` in the top
+(``top-13``), and a tile adds 0.60% of its own.
 
-At the workload the block draws about 906.6 mW in the top's second whole
-run (``9376b48``). Each tile draws 149.9 mW (the tile's run on
-``2b73792``) and the top's own logic 7.2 mW. That is about 1.3 A on each rail, or 3.8 mA
-a join point. It is an estimate, at the typical corner, with the register
-files on their typical-only model and 1.5 mW added for each.
+The abstract that ``make handoff`` writes gives the M9 straps as the block's
+``VDD`` and ``VSS`` pins, so a chip flow that joins supplies by pin finds
+them.
+
+At the workload the block draws about 0.9 W: each tile 148.4 mW (the tile's
+run on ``3d977e8``) and the top's own logic 6.7 mW. That is about 1.3 A on
+each rail, or 3.8 mA a join point. It is an estimate, at the typical corner,
+with the register files on their typical-only model, whose own power (about
+6.5 mW each at this clock) is counted together with the specification's
+1.5 mW each. The register files are 127.6 mW of a tile's 148.4 mW.
 
 Layers
 ------
@@ -274,21 +276,13 @@ Open items
 
 These stand in ``tb/pending`` and concern the chip:
 
-- ``nebo_mlse:ir``. The static drop misses the top's 2.2% share, with
-  4.39% on ``VDD`` and 4.98% on ``VSS`` (``9376b48``). The worst nodes are
-  the tiles' centres, where the analysis places each tile's whole 150 mW on
-  M1. Whether it should spread that current over the tiles' 72 M5 straps a
-  rail has not been checked. Until the drop is met, the chip cannot count
-  on the block's 3%, see `Power`_.
-- ``nebo_mlse:gatesim:final/*``. Gate simulation of the routed top fails
-  from two of its three random start states. The tiles' schedule checks, an
-  assertion in the tiles' RTL, fire at 4 ns, before the bench's reset has
-  reached the tiles and before any output is judged. The runs from the
-  other two start states pass. Read from the RTL, the outputs stay 0 until
-  the first cycle accepted after the reset, because the accepted flags that
-  gate them are cleared with the core. A chip simulation that takes the
-  tiles as RTL from a random state will show the same errors until the
-  checks wait for the reset.
+- ``nebo_mlse:ir``, a fault of the drop analysis. It feeds each tile's
+  current into one node of each M5 supply pin, so a tile's current crowds
+  into the micron of each strap next to the tile's middle row and the check
+  reads 4.39% on ``VDD`` and 4.98% on ``VSS``. With the current spread over
+  the straps the same grid reads 1.39% and 1.47% (`Power`_).
 
-Beyond these, the DRC check of the top's last whole run had not finished
-when it was recorded (``runs/top_signoff.rst``).
+The power-up order of the two resets is part of *Nebo-MLSE interface*,
+section on resets: ``rst_n`` must stay low until the register port's own
+reset has cleared it, or a request that the port powered up with can be
+served after the core's reset.
