@@ -111,6 +111,23 @@ the pin is low and ``B`` the first edge after it at which the pin is high again,
 the domain is in reset at edges ``A+2`` to ``B+1``. A pin that is low at one edge
 gives one reset edge.
 
+Power-up:
+
+- Both pins are low from power-up, and both clocks run.
+- ``rst_n`` rises only after ``reg_rst_n`` has been low at three edges of
+  ``reg_clk`` in a row. The first two carry the pin through the register port's
+  reset synchronizer, and the third is the port's first reset edge (``A+2``),
+  which clears its request and acknowledge flops. No request from the power-up
+  state is then left when the core reset ends.
+- ``reg_rst_n`` may rise before or after ``rst_n``.
+
+If ``rst_n`` rises earlier, the power-up content of the port's request flops
+can stand as a request. The core serves it once the core reset ends, as it
+serves any request sampled before a core reset, and it writes or reads
+whatever address and data those flops hold. A write of 1 to CTRL, for
+example, sets ``CTRL.enable`` with no access from the master. After power-up
+either reset can be asserted alone.
+
 Core reset (``rst_n``):
 
 - The datapath, the configuration registers and the frozen copy return to their

@@ -263,8 +263,10 @@ which it is high.
   of reset.
 
 A core reset clears the datapath and the configuration. A register-port reset
-clears only the ``reg_clk`` half of the register port. The cases where a reset
-meets traffic or a handshake are specified in :doc:`interface`.
+clears only the ``reg_clk`` half of the register port. At power-up ``rst_n`` is
+released only after the register port's reset has acted. The power-up order and
+the cases where a reset meets traffic or a handshake are specified in
+:doc:`interface`.
 
 Clocks, modes and scan
 ----------------------

@@ -9,6 +9,7 @@ module nebo_mlse_tb;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS = 7.31;   // keeps reg_clk edges off the clk grid
   localparam real WATCHDOG_NS = 60000.0;
+  localparam int POWER_UP_REG_EDGES = 3; // reg_clk edges with reg_rst_n low before rst_n may rise
 
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;
@@ -669,9 +670,12 @@ module nebo_mlse_tb;
     prng_state ^= 32'(seed) * 32'h9E3779B9;
     if (prng_state == 0) prng_state = 1;
     channel_last = 0;
+
+    // power-up order
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    clk_cycles(8);
+    repeat (POWER_UP_REG_EDGES) @(posedge reg_clk);
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge reg_clk);
     reg_rst_n = 1'b1;
