@@ -121,8 +121,8 @@ Bench and coverage, tile                       not rerun                    PASS
 
 The row ``nebo_mlse:gatesim`` is removed from ``tb/pending``.
 
-Open: a register request from the power-up state
-------------------------------------------------
+A register request from the power-up state
+------------------------------------------
 
 Seeds 40 and 98 of ``test=workload`` fail on the RTL in our build with either
 checks, with LLR mismatches from the first accepted cycle on. The register port's
@@ -134,4 +134,81 @@ through a core reset. ``CTRL.enable`` is then set with no write from the
 master, and the bench's later COEF and LEVEL writes do not reach the frozen
 copy. The core cannot tell such a request from a real one. Sign-off's start
 states 1 to 3 do not meet it. It needs either an RTL change or a power-up
-order of the two resets in the interface, and neither is made here.
+order of the two resets in the interface. The RTL is kept, and the order is
+given below.
+
+Power-up order
+--------------
+
+The interface (Resets, Power-up) now has both pins low at power-up, and
+``rst_n`` rises only after ``reg_rst_n`` has been low at three ``reg_clk``
+edges in a row. We counted them from the RTL:
+
+- Edges 1 and 2 pass the pin through the two flops of ``mlse_sync`` in the
+  port's ``mlse_reset_sync``. Both flops power up with any value, so
+  ``reg_reset`` is certain only after edge 2.
+- At edge 3 ``reg_req_q`` and ``reg_ack`` load 0, because both next-state
+  terms in ``mlse_reg_port_bus`` carry ``~reg_reset``. This is the port's
+  first reset edge, ``A+2``.
+- The core's request synchronizer samples ``reg_req_q`` at the first core
+  edge ``B`` at which ``rst_n`` is high, and the core's first edge out of
+  reset, ``B+2``, serves only what was sampled at ``B``. With ``rst_n`` rising
+  after edge 3 that value is 0.
+
+``start_run`` in the bench now holds both pins low for three rising edges of
+``reg_clk`` and releases ``rst_n`` at the next falling edge of ``clk``, at
+57.60 ns, after the third ``reg_clk`` edge at 57.31 ns (before: 6.78 ns).
+``reg_rst_n`` rises three ``reg_clk`` periods later, as before, so the first
+request is still sampled at the first edge after the port's last reset edge.
+The runs of each reset alone, of a reset in traffic and of an access in the
+first cycle after each reset are unchanged.
+
+We ran ``test=workload`` on the RTL with
+``+verilator+rand+reset+2 +verilator+seed+N`` as before, in a build of our own
+with the sign-off bench's simulator and options, outside the repository. The
+lines are the same for seeds 40 and 98:
+
+.. code-block:: text
+
+   old order, 7716988:
+     ERROR run workload at 1862000: LLR mismatch after edge 2131 (epoch 0 cycle 1981) lane 0: expected b1 31 b0 28, got b1 31 b0 24
+     run workload: 1965 LLR words checked, 0 of 0 STATUS reads judged, 28000 errors
+     BENCH FAIL
+   power-up order, 37b2f9e:
+     run workload: 1965 LLR words checked, 0 of 0 STATUS reads judged, 0 errors
+     BENCH PASS
+
+=============================================  ==========================  ============================
+Run                                            old order (``7716988``)     power-up order (``37b2f9e``)
+=============================================  ==========================  ============================
+``test=workload``, RTL, seed 40                fail                        PASS
+``test=workload``, RTL, seed 98                fail                        PASS
+``test=workload``, RTL, seeds 1 to 200         198 pass, 40 and 98 fail    200 pass
+Bench and coverage, top                        PASS                        PASS
+Bench and coverage, tile                       PASS                        PASS
+Mutants, top                                   PASS, four survivors        PASS, three survivors
+=============================================  ==========================  ============================
+
+.. code-block:: text
+
+   signoff run signoff/nebo_mlse.toml --only lock,design,bench,coverage
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  bench        16 of 16 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 151 s
+   signoff run signoff/mlse_tile.toml --only lock,design,bench,coverage
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  bench        15 of 15 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 135 s
+   signoff run signoff/nebo_mlse.toml --only mutants
+   PASS  mutants      2 of 2 items passed, 1098 s
+
+The mutant check is in ``runs/mutants.rst``. Gate simulation was not rerun.
+
+The bench drives ``reg_req`` low from the start, so its ``reg_req_q`` clears
+at the first ``reg_clk`` edge even without the port's reset. In a scratch copy
+of the bench that releases ``rst_n`` after one ``reg_clk`` edge instead of
+three, seeds 1 to 200 passed as well. The count of three therefore rests on
+the RTL as read above, and it allows for a master whose ``reg_req`` is not yet
+low at power-up. No run drives ``reg_req`` high at power-up.

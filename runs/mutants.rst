@@ -27,6 +27,31 @@ copy of the RTL with the fault put in by hand and the assertions left out, as
 in the mutant check. On ``557a3f9`` survivor 95 was open too. It lengthened the
 trailing fill's limit, and ``test=warmup`` was added for it.
 
+With the power-up order
+-----------------------
+
+On ``37b2f9e``, with the bench's power-up order of the two resets
+(``runs/gatesim_reset.rst``), the check drew the same mutants and passed with
+three survivors, 98, 100 and 103 (four cores, 1,098 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1098 s
+     all: 100 % (at least 85), 30 of 30 caught (7 others proved equivalent)
+     control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+111 was caught by ``test=warmup``:
+
+.. code-block:: text
+
+   ERROR run warmup at 2720000: LLR mismatch after edge 3142 (epoch 0 cycle 2932) lane 13: expected b1 -7 b0 -22, got b1 -7 b0 -25
+
+The bench draws its samples at every ``clk`` cycle, in reset too, and the
+longer power-up reset moves every sample of the run. A window whose last
+cycle is empty now holds samples for which the missing trailing entry
+changes the LLRs. This is a matter of the samples, and no run is aimed at
+the mutant, so 111 stays on the list below.
+
 Frame counter of tile 2 (98)
 ----------------------------
 
@@ -101,7 +126,9 @@ Other survivors
   nothing uses that data.
 - 111 is new in this draw and open. It keeps word 58 of engine 3 in tile 1
   from taking the trailing fill, so that in a window whose last cycle is empty
-  the third trailing warm-up entry stays empty. No run caught it.
+  the third trailing warm-up entry stays empty. No run caught it on
+  ``7716988``, and ``test=warmup`` caught it on ``37b2f9e`` through its
+  samples alone.
 
 Bench at both levels
 --------------------
