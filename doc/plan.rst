@@ -306,10 +306,11 @@ Repair estimate to routed extraction, FF         3.9 ps          margin 10 ps, `
                                                  2.2 ps          margin 20 ps, ``tile-11``
                                                  1.3 ps          margin 6 ps, ``tile-12``
 Flow's routed timing to sign-off, FF             0.2 ps          ``tile-10`` and sign-off of ``2b73792``
+                                                 0.9 ps          ``tile-12`` and its sign-off run
 Tile alone to the flat top, FF                   -0.7 ps         ``runs/flat_timing.rst``
 ===============================================  ==============  =======================
 
-The largest gaps add up to 4.1 ps, so ``HOLD_SLACK_MARGIN`` is 6 ps at both
+The largest gaps add up to 4.8 ps, so ``HOLD_SLACK_MARGIN`` is 6 ps at both
 levels. The repair after global routing then mends only paths that miss hold,
 with a margin just under zero, and misses left after detailed routing are
 mended by the ECO stage on the routed database.
@@ -400,14 +401,17 @@ Register files             96            120
 The first estimates were about 45,000 cells a tile and 30,000 in the top's
 own logic. We replace them with the measured sizes at four engines:
 
-- A tile is 33,931 cells after synthesis and 49,023 once placed and routed,
-  10,223 of them hold buffers (the tile's routed run on ``2b73792``).
+- A tile is 33,931 cells after synthesis and 40,462 once placed and routed,
+  1,690 of them hold buffers (run ``tile-12``). The routed run on ``2b73792``
+  had 49,023, with 10,223 hold buffers, before the chains were stitched again
+  by clock leaf (``runs/tile_hold_buffers.rst``).
 - The top's own logic is 6,191 cells after synthesis and 11,716 once placed
   and routed (its first whole run, ``22d3556``).
-- The block holds about 306,000 placed cells (305,854) with its 96 register
-  files, of which 61,338 are the tiles' hold buffers.
+- The block holds about 254,000 placed cells with its 96 register files
+  (6 x 40,462 tile cells and the top's own), of which about 10,000 are the
+  tiles' hold buffers. It held 305,854 with 61,338 tile hold buffers before.
 
-The hold buffers are being reduced in a separate change. The size follows
+The size follows
 from the function alone: no logic is added to reach a size, and no function
 is cut to save one. The five-engine figures are from synthesis only, since
 no five-engine tile was placed.
