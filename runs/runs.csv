@@ -25,5 +25,5 @@ tile-11,mlse_tile,5af85b1,routed,not kept,0.0,17.8,0,0,not kept,tile_hold_buffer
 tile-12,mlse_tile,3d977e8,routed,47.4,0.0,5.2,0,0,9885,tile_hold_buffers.rst
 top-13,nebo_mlse,3d977e8,routed,not timed,not timed,not timed,0,0,not measured,top_ir_drop.rst
 top-14,nebo_mlse,a04985b,routed,56.1,0.0,3.8,0,0,not measured,eco.rst
-tile-13,mlse_tile,dc2e4f7,signed off,61.9,0.0,4.3,0,0,9728,final_signoff.rst
-top-15,nebo_mlse,dc2e4f7,signed off but ir open,64.1,0.0,3.7,0,0,92350,final_signoff.rst
+tile-13,mlse_tile,dc2e4f7,whole sign-off passed,61.9,0.0,4.3,0,0,9728,final_signoff.rst
+top-15,nebo_mlse,dc2e4f7,whole sign-off with ir open,64.1,0.0,3.7,0,0,92350,final_signoff.rst
