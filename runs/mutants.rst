@@ -148,3 +148,206 @@ started from a random state (``runs/gatesim_reset.rst``):
    PASS  design       14 of 14 items passed, 34 s
    PASS  bench        15 of 15 items passed, 179 s
    PASS  coverage     3 of 3 items passed, 184 s
+
+Tile's own mutant check
+-----------------------
+
+The tile's whole sign-off run on the RTL and bench of ``37b2f9e`` (its figures
+are in ``runs/signoff.csv``) passed the mutant check with four survivors:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1678 s
+     all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+     control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+     note: survivor 8 (all): rtl/tile/mlse_tile.sv:88: bit 5 of the value after 'frame_cycle <= '0;' inverted,
+       in the logic of frame_cycle (Yosys's $mux, pin Y, bit 5 of 6)
+     note: survivor 100 (control): rtl/tile/mlse_engine_control.sv:136: the value after 'memory_read <= 1'b0;'
+       stuck at 1, in the logic of g_engine[0].u_engine.u_control.memory_read
+     note: survivor 102 (control): rtl/tile/mlse_engine_control.sv:120: 'forward_index[4] >= 6'(WARMUP)'
+       stuck at 1, in the logic of g_engine[2].u_engine.u_checks.memory_write
+     note: survivor 107 (control): rtl/tile/mlse_window_memory.sv:25: '~read_pair' stuck at 1,
+       in the logic of g_engine[3].u_engine.u_memory.u_bank0_low.read_enable
+
+The check drives the tile through the top's bench and switches a mutant on for
+the whole module, so each fault sits in all six tiles. Its equivalence proofs
+leave the tile's inputs free and found all four different. Survivors 8, 102
+and 107 change nothing at the tile's ports, as proved below. Survivor 100 does,
+and is open.
+
+We put each fault by hand into a scratch copy of the RTL outside the
+repository and ran the tile's twelve bench runs. Every run recorded
+``out_valid``, ``out_llr`` and the six tiles' ``llr_out_data`` at every edge,
+and we compared them with the same runs of the unchanged RTL:
+
+=========  ==========================================  ==========  ==========================================
+Survivor   Fault in the scratch copy                   Bench runs  Ports that differ
+=========  ==========================================  ==========  ==========================================
+8          as in the check                             12 pass     none
+100        engine 0 of every tile, no assertions       12 pass     tiles' ``llr_out_data`` after 4 of the 13
+                                                                   core resets of ``test=core_reset``
+102        every engine of every tile                  12 pass     none
+107        every engine of every tile                  12 pass     none
+=========  ==========================================  ==========  ==========================================
+
+The copies of 8, 102 and 107 kept the tile's assertions, and these passed too.
+With 100 in every engine and the assertions kept, every run stopped in its
+first window on ``window memory pair 1 read and written in one cycle``. The
+engine 0 copy of 100 also differs in the first seven edges of every run, before the reset
+reaches the tiles, where its power-up values differ. We did not look further
+into that.
+
+Frame counter (8)
+~~~~~~~~~~~~~~~~~
+
+The fault inverts bit 5 of the counter's next value, the marker's load
+included. After a marker the counter runs 32, 1, 34, 3, 36 and so on. It holds
+the design's value in every second cycle and differs from it by 32 in the
+others. Engine ``e`` starts in the cycle after ``frame_cycle + 1`` equals its
+first cycle ``f = base + 16e``. For even ``f`` the compare hits in the
+design's cycle. For odd ``f`` it hits 32 cycles away, in the design's cycle of
+engine ``e + 2`` (modulo 4). The start of ``f = 0`` is taken from the marker
+itself and does not change.
+
+This is not the fault of survivor 98 above, which inverted bit 1 of the
+increment only, and the outcome is the other way round. Tiles 0, 1, 3 and 4
+(``base`` 0, 2, 8 and 10) have even first cycles and start exactly as the
+design does. In tiles 2 and 5 (``base`` 5 and 13) engines 0 and 2 trade their
+windows, and so do engines 1 and 3. The scratch run of ``test=workload`` shows
+it in tile 2:
+
+=============  ========  ========  ========  ========
+Start edges    Engine 0  Engine 1  Engine 2  Engine 3
+=============  ========  ========  ========  ========
+Design         81        97        113       129
+Fault          113       129       81        97
+=============  ========  ========  ========  ========
+
+The trade is invisible at the ports:
+
+- The four engines of a tile are the same logic, take the same inputs apart
+  from ``start`` (``start_lane``, the sample and history words and the levels)
+  and are ORed onto the lanes.
+- Every engine still starts once every 64 cycles. A core reset holds the start
+  flags low and clears all four engines in the same cycle, and the first word
+  after it carries a marker (interface, Resets), so the trade holds from the
+  first start after every reset.
+- An engine's rows after a reset depend on no state from before it. Every
+  capture entry, memory word and reversal entry that it reads has been written
+  by a window after the reset, which the tile checks assert for both buffers.
+
+Engine 2 of tile 2 therefore emits exactly the rows that engine 0 emits in the
+design, in the same cycles, and the other way round.
+
+Window memory read after a reset (100), open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``memory_read_address`` counts down in every cycle, also between backward
+passes, and wraps from 0 to 63. In the design ``memory_read`` is set by
+``forward_last`` and cleared when the count reaches 0. The fault sets it there
+instead. Between resets this only lengthens the read. ``forward_last`` comes
+every 64 cycles, so words 63 to 56 are read in the eight cycles before it
+reloads the count with 55, and none of them reaches a reversal write (below
+48), the emission start (0) or the beta clear (55).
+
+After a core reset the fault does more. The reset clears ``memory_read`` but
+not the count, which keeps the phase of the old schedule and reaches 0 within
+64 cycles. The engine then reads all 64 words of the pair that
+``memory_read_pair`` still selects, from 63 down. Words 47 to 0 are written to
+the reversal buffer, and word 0 starts the emission of a window's rows, unless
+the first ``forward_last`` after the reset has reloaded the count before. That
+comes 68 cycles after the engine's first start. For engine 0 (first cycle
+``f`` from 0 to 13) the rows are emitted when the count reaches 0 within
+``f + 4`` cycles of the end of the engine's reset, which is ``f + 5`` of the 64
+phases in which a reset can end. The rows replace the LLR input on the tile's
+own lanes, where the design passes the input on.
+
+This is the failing case, from the scratch run of ``test=core_reset`` from its
+random start with the fault in engine 0 of every tile:
+
+============  ============================================  ================
+Edges         Tile 0 ``llr_out_data`` with the fault        Design
+============  ============================================  ================
+6415          ``rst_n`` low at this edge only
+6495          row on lanes 0 to 17 (lane 0: ``0x851``)      zero (LLR input)
+6496          row on lanes 0 to 17 (lane 0: ``0x85f``)      zero
+6497          row on lanes 0 to 11 (lane 0: ``0x85f``)      zero
+6496 to 6515  tiles 1 to 5 pass them on one edge later      zero
+              each and add rows of their own
+============  ============================================  ================
+
+The top's bench cannot see it. The rows belong to words that left the tile
+before its reset ended, and the output stage zeroes every word that was not
+accepted since the last core reset. A scratch run of 96 held resets of 60 edges,
+the n-th started ``300 + n`` edges after the last one ended, covered all 64
+phases. With the fault in engine 0 of every tile the tiles' outputs differed
+after 10 (tile 0) to 36 (tile 5) of the resets, in ``f + 5`` of the 64 phases
+as derived above and 77 to 101 edges after ``rst_n`` rose. The top's outputs
+never did.
+
+A test that sees the fault must watch a tile's ``llr_out_data``. A tile emits
+no row of its own in the 129 cycles after its reset ends, so in those cycles its
+LLR output must equal its LLR input of the cycle before. The case above breaks
+that. The bench has no such check and was not changed, so 100 stays open.
+
+The same fault was survivor 103 of the top's check, in engine 3 of tile 5
+(first cycle 61), and the note on it above holds only between resets. There the
+rows can fall on the first words accepted after a reset. In the swept run with
+the fault in that engine only, with the CTRL write held over each reset so that
+acceptance resumed at once, the bench failed after the 7 of 64 phases in which
+the reset ended 56 to 62 cycles into the old frame:
+
+.. code-block:: text
+
+   ERROR run reset_sweep at 5474000: LLR mismatch after edge 6390 (epoch 15 cycle 5) lane 8: expected b1 31 b0 31, got b1 31 b0 28
+
+The bench's three held resets end in other phases, and its twelve runs pass
+with the fault in every engine, so 103 of the top's check is open as well.
+
+Leading warm-up words in the window memory (102)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault writes the forward words of the leading warm-up, entries 0 to 7, as
+well. Their address, the entry minus 8, wraps to words 56 to 63 of the window's
+pair, which are written in the eight cycles after the previous window's
+``forward_last``. Words 56 to 63 are not used (specification, Engine). The
+backward pass reads words 55 down to 0 only, and a write changes no other word
+of the register-file model. The pair was last read 9 cycles earlier instead of
+17, so no read of the pair meets the write either. In the twelve scratch runs
+the copy made 7,717 to 46,421 such writes, and neither the copy nor the design
+read any of words 56 to 63 after a reset.
+
+No survivor above is like it. Survivor 111 of the top's check withheld a
+trailing fill of the capture buffer, which the engine reads, and
+``test=warmup`` caught it.
+
+Low macro of pair 0 read while pair 1 is selected (107)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault reads ``u_bank0_low``, which holds bits 63:0 of pair 0, whenever
+``memory_read`` is set, also while the backward pass reads pair 1. Nothing of
+it reaches the ports:
+
+- A read does not change the register file. In the model it only loads
+  ``rdata_out``, and the fault leaves the write enables as they are.
+- The read stage takes ``bank0_low_data`` only in a cycle after
+  ``memory_read_pair`` was 0. That signal changes only with ``forward_last``,
+  which also sets ``memory_read``, so the macro's output then holds a read of
+  pair 0 in both versions. A core reset in the cycle of ``forward_last`` can
+  change the pair without a read, but the words read then enter the backward
+  unit and the LLR unit with ``backward_valid`` clear. The next pass clears
+  ``beta`` at its first word, and only words read in the pass reach the
+  reversal buffer.
+- The extra reads never meet a write of the same word. While the pass of
+  window ``n`` reads pair 1, window ``n + 1`` writes pair 0. Counted from the
+  ``forward_last`` of window ``n``, word ``a`` is written after ``9 + a``
+  cycles and read after ``56 - a``, and the two are never equal. A register
+  file that upset a word read and written in the same cycle would therefore not
+  be disturbed either. How the real register file takes a read and a write of
+  different words in one cycle is known only from its model.
+
+In the twelve scratch runs ``u_bank0_low`` was read with pair 1 selected
+26,593 to 161,814 times, never at the word written in that cycle.
+
+Not run: the check itself after these notes, gate-level simulation of any
+fault, and the scratch sweep with 100 in engines 1 and 2.
