@@ -68,40 +68,65 @@ not take a cycle of its own. The read stage still registers the word one
 cycle after the macro read, and the backward unit and the LLR unit take it
 from that register.
 
-We timed the routed tile of a clean build of ``34de383`` at SS with
-extracted wires, propagated clocks and the 5% derates. We used the set-up of
-``flow/common/report_timing.tcl`` (``TIMING_ROUTED=1``) and reported the
-paths into and out of the read-stage registers of all 16 engines, then the
-same at FF for hold. The macro has a typical view only and is timed with
-10% either way, so these figures are estimates.
+We timed the routed tile of the clean clone of ``dc2e4f7`` (``tile-13``)
+with the set-up of ``flow/common/report_timing.tcl``: extracted wires,
+propagated clocks and the 5% derates, one session at SS for setup and one at
+FF for hold, on a copy of its database. We reported the paths into and out of
+the read-stage registers of all 16 engines and into the register files'
+inputs. The register file has a typical view only and is timed with 10%
+either way, so these figures are estimates.
 
-============================================================  ===========  ===================================
+============================================================  ===========  ===========================================
 Path                                                          Slack (ps)   Worst endpoint
-============================================================  ===========  ===================================
-Macro read data through the multiplexer to the read stage     +383.4       ``g_engine[2]`` ``read_word[126]``
-Bank select through its buffers and the multiplexer           +180.4       ``g_engine[0]`` ``read_word[7]``
-Read stage to the backward unit                               +78.3        ``g_engine[0]`` ``beta_state[0][4]``
-Worst setup path of the whole tile                            +40.5
-Hold at FF into the read stage's data pins                    +47.8        ``g_engine[1]`` ``read_word[109]``
-Worst hold path of the whole tile at FF                       +16.8
-============================================================  ===========  ===================================
+============================================================  ===========  ===========================================
+Macro read data through the multiplexer to the read stage     +436.3       ``g_engine[2]`` ``read_word[117]``
+Bank select through its buffers and the multiplexer           +167.6       ``g_engine[0]`` ``read_word[55]``
+Read stage to the backward unit                               +71.5        ``g_engine[0]`` ``beta_state[2][4]``
+Control into the register files' inputs                       +275.4       ``g_engine[3]`` ``u_bank1_high`` ``wen_in``
+Worst setup path of the whole tile                            +47.4        ``level_out[91]``
+Hold at FF into the read stage's data pins                    +44.6        ``g_engine[2]`` ``read_word[59]``
+Hold at FF into the register files' inputs                    +14.9        ``g_engine[1]`` ``u_bank1_high`` ``raddr_in[1]``
+Worst hold path of the whole tile at FF                       +5.2
+============================================================  ===========  ===========================================
 
-The select path binds. Each select flop drives the 64 multiplexers of its
-half, and it reaches them through seven buffers and inverters:
+The two whole-tile figures equal those of the flow's own report of the same
+layout (``tile-12`` in ``runs/runs.csv``). Sign-off's own timing of that
+layout reads +61.9 ps and +4.3 ps (``runs/final_signoff.rst``). We did not
+trace the difference, which lies on the tile's port paths.
+
+The register files take their clock two tree levels above their register
+leaf (``CLOCK_MACRO_ADVANCE`` in ``flow/mlse_tile/clock_tree.mk``), which
+cuts the hold buffers on their inputs. Their clock therefore arrives about
+30 ps before that of the registers around them at SS. The read data gains
+that time, and so does the hold of their inputs, while the setup of their
+inputs loses it. The arrivals of the same sessions, from the earliest early
+to the latest late arrival, with the mean midway between the two:
+
+==========================  ==============  ==========  ==============  ==========
+Clock pins                  SS range (ps)   SS mean     FF range (ps)   FF mean
+==========================  ==============  ==========  ==============  ==========
+16 register files           231.7 to 299.0  263.2       143.3 to 193.4  163.7
+8 bank-select flops         267.7 to 330.9  294.6       167.7 to 212.4  185.8
+512 read-stage flops        257.0 to 337.2  293.7       159.0 to 216.3  184.7
+==========================  ==============  ==========  ==============  ==========
+
+Of the paths into the read stage, the select path binds. Each select flop
+drives the 64 multiplexers of its half, and it reaches them through seven
+buffers and inverters:
 
 .. code-block:: text
 
-   g_engine[0].u_engine.u_memory.low_pair$_DFF_P_/QN (SDFHx3)   99.0   408.7
-   rebuffer2994/Y (BUFx2)      fanout 14                         58.9   467.6
+   g_engine[0].u_engine.u_memory.low_pair$_DFF_P_/QN (SDFHx3)   fanout 4    95.6   408.7
+   rebuffer2994/Y (BUFx2)                                      fanout 19   60.1   468.8
    ...
-   _48606_/Y (INVx2)           fanout 34                         73.7   790.7
-   _48614_/Y (AO32x1)                                            96.8   887.5
-   read_word[7]$_DFF_P_/D                                         4.8   892.3
-   data required time                                                  1072.7
-   slack (MET)                                                          180.4
+   _48606_/Y (INVx2)                                           fanout 34   72.9   793.9
+   _48662_/Y (AO32x1)                                                     100.3   894.2
+   read_word[55]$_DFF_P_/D                                                  7.3   901.6
+   data required time                                                            1069.2
+   slack (MET)                                                                    167.6
 
 The read data path is one ``AO32x1`` after the macro's 239.8 ps from clock
-to output.
+to output, which includes the 10% derate.
 
 Write-to-read spacing
 ---------------------
@@ -171,9 +196,11 @@ with 1.
    FAIL  build/rebank_check/withdrawn_cell.gds: holds fakeregfile_128x64
    MACROS FAIL: 3 of 5 files failed
 
-``make check-macros`` on that build passes all twelve files (``MACROS PASS:
-0 of 12 files failed``). The routed GDS of the tile holds 95 structure
-names and that of the top 116.
+On the clean clone of ``dc2e4f7`` the script passes all twelve files of
+``make check-macros`` (``MACROS PASS: 0 of 12 files failed``). The netlist
+and DEF above hold the same names there. The routed tile holds 225,117 names
+in its DEF and 75,272 in its netlist, and the top 461,941 and 23,126. The
+routed GDS of the tile holds 94 structure names and that of the top 117.
 
 What the rebank left alone
 --------------------------
@@ -193,6 +220,8 @@ Not checked
 
 - The old layout. The design was never built on the 128x64, so the table
   compares the macros themselves and not two layouts.
-- Any layout after the build of ``34de383``. The slacks above are that
-  build's, and the tile's whole sign-off judges every path again on the
+- Any layout after that of ``dc2e4f7``. The slacks above are that
+  layout's, and the tile's whole sign-off judges every path again on the
   layout that it signs.
+- The bad inputs of the macro check were made from the build of
+  ``34de383`` and were not made again on ``dc2e4f7``.
