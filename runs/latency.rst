@@ -39,59 +39,63 @@ latency was set to 131 (``runs/top_signoff.rst``).
 Results
 -------
 
-We ran the bench once more for this record, with ``signoff run
-signoff/nebo_mlse.toml --only bench --out build/signoff/docs_bench -j 4``
-on ``876c32f`` (RTL of ``2b73792``). All twelve runs passed in 75 s.
+The figures below come from the whole sign-off of a clean clone of
+``dc2e4f7`` (``runs/final_signoff.rst``, runs ``tile-13`` and ``top-15``).
+The top's bench ran all twelve runs and passed, with 140 cycles as the
+least and the largest figure.
 
 .. code-block:: text
 
-   PASS  bench        16 of 16 items passed, 75 s
-   figures: ... bench_latency_cycles=140 bench_min_latency_cycles=140 bench_max_latency_cycles=140
+   PASS  bench        16 of 16 items passed, 405 s
+   PASS  gatesim      24 of 24 items passed, 602 s
 
 ================  ==============  ================
 Run               Words checked   Latency (cycles)
 ================  ==============  ================
 workload          1,965           140
-gaps              1,910           140
-core_reset        3,527           140
+gaps              1,905           140
+core_reset        3,525           140
 reset_handshake   200             140
 reg_reset         1,655           140
 registers         669             140
-enable            3,603           140
+enable            3,606           140
 filter            480             140
 snr               400             140
-random, seed 1    1,440           140
-random, seed 2    1,360           140
+random, seed 1    1,589           140
+random, seed 2    1,514           140
 warmup            962             140
 ================  ==============  ================
 
-The sign-off runs give the same figure on the RTL and the netlists. Gate
-simulation runs the twelve runs on each netlist from three random start
+Five runs (gaps, core_reset, enable and both random runs) check another
+number of words than on ``2b73792``. The bench has changed twice since then.
+It starts test=core_reset from a random state (``7716988``), and it holds
+``rst_n`` low until ``reg_rst_n`` has been low at three ``reg_clk`` edges
+(``37b2f9e``), which moves the start of the stream. The latency is the same
+in every run.
+
+Gate simulation runs the twelve runs on each netlist from three random start
 states and from all ones, with cells that have no delay, so it confirms the
-figure in cycles and leaves timing to the slack check.
+figure in cycles and leaves timing to the slack check. Every one of its 96
+runs on each level printed ``FIGURE latency_cycles 140``.
 
-======================================  ===========  ===================================  ============================
-Sign-off run                            Commit       Design simulated                     Result
-======================================  ===========  ===================================  ============================
-``mlse_tile``, bench                    ``2b73792``  RTL                                  12 of 12 runs, 140
-``mlse_tile``, gate simulation          ``2b73792``  synthesized and routed tile in all   24 of 24 items
-                                                     six places, the rest as RTL
-``nebo_mlse``, bench                    ``9376b48``  RTL                                  12 of 12 runs, 140, spread 0
-``nebo_mlse``, gate simulation          ``9376b48``  synthesized top, tiles as RTL        12 of 12 items, every start
-``nebo_mlse``, gate simulation          ``9376b48``  routed top, tiles as RTL             0 of 12 items
-======================================  ===========  ===================================  ============================
+=================================  ===========  ======================================  ============================
+Sign-off run                       Commit       Design simulated                        Result
+=================================  ===========  ======================================  ============================
+``mlse_tile``, bench               ``dc2e4f7``  RTL                                     12 of 12 runs, 140
+``mlse_tile``, gate simulation     ``dc2e4f7``  synthesized and routed tile in all six  24 of 24 items, every start
+                                                places, the rest as RTL
+``nebo_mlse``, bench               ``dc2e4f7``  RTL                                     12 of 12 runs, 140, spread 0
+``nebo_mlse``, gate simulation     ``dc2e4f7``  synthesized and routed top, tiles as    24 of 24 items, every start
+                                                RTL
+=================================  ===========  ======================================  ============================
 
-The tile's run is ``runs/signoff_mlse_tile.txt``, and the top's second
-whole run is ``runs/signoff_nebo_mlse.txt`` with ``runs/top_signoff.rst``.
-The figures are in ``runs/signoff.csv``. The routed top passed from the
-first random start and from all ones. From random starts 2 and 3 the tile's
-schedule checks stopped the runs at 4 ns, before the reset had reached the
-tiles and before any output was judged, so those runs give no figure. This
-miss stands in ``tb/pending``.
-
-The logs of these sign-off runs are no longer in ``build/signoff``, so the
-figures rest on the report lines. A passing gate run means that every word
-came at ``LATENCY``, the same check as on the RTL.
+An item is one run on one netlist, and it passes only if all four starts
+pass. The routed top now passes from random starts 2 and 3 as well, since
+the tile's schedule checks are armed 16 cycles after the engine's reset
+falls (``7716988``). The reports are ``runs/signoff_mlse_tile.txt`` and
+``runs/signoff_nebo_mlse.txt``, and the figures are in ``runs/signoff.csv``.
+A passing gate run means that every word came at ``LATENCY``, the same check
+as on the RTL.
 
 The derivation it confirms
 --------------------------
@@ -121,7 +125,6 @@ cycles under the specification's 160.
 Not measured
 ------------
 
-- The routed top from random starts 2 and 3, until the schedule checks wait
-  for the reset to reach the tiles.
-- Gate simulation of any layout after those of ``2b73792`` (tile) and
-  ``9376b48`` (top).
+- Gate simulation of any layout after that of ``dc2e4f7``.
+- Gate simulation with cell delays. The latency in cycles does not depend
+  on them, and the timing is judged by the slack check.
