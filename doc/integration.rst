@@ -15,9 +15,14 @@ needs to place, connect, time and power the block. ``make handoff`` writes
 its views into ``build/handoff``: GDS, abstract LEF, timing models at SS,
 TT and FF, netlist, SPEF, and the SDC of each mode.
 
-The block is **not signed off** yet (see `Open items`_). Figures come from
-the runs named beside them, and the layout figures from the build of
-``34de383`` unless another run is named.
+The block is **not signed off**. Its whole sign-off on ``dc2e4f7`` passes
+the tile and leaves one item of the top open, the static drop, as a fault of
+the drop analysis (see `Open items`_). The top's run also failed its record
+check against the figures of an older layout, and ``runs/signoff.csv`` was
+written again from it. Figures come from the runs named beside them. The
+layout figures come from the clean clone of ``dc2e4f7`` that sign-off ran
+on (``tile-13`` and ``top-15``, ``runs/final_signoff.rst``) unless another
+run is named.
 
 Outline
 -------
@@ -41,9 +46,11 @@ South margin           4.320 below the tiles, with the scan pins
 Pins
 ----
 
-Every signal pin is a 0.024 x 0.024 um square on the die edge. Buses run in
-index order, the lowest index at the south end of a vertical edge and at
-the west end of a horizontal one.
+Every signal pin is 0.024 um wide on the die edge and 0.024 um deep, except
+``scan_in[0:16]`` and ``reg_wdata[15]``, ``reg_wdata[23]`` and
+``reg_wdata[31]``, which are 0.084 um deep. Buses run in index order, the
+lowest index at the south end of a vertical edge and at the west end of a
+horizontal one.
 
 =====  ==================================  =====  ======================  ==============
 Edge   Pins, in order                      Layer  Span (um)               Pitch (um)
@@ -74,36 +81,48 @@ tile has its own tree from its north clock pin over its four engine bands.
 ``reg_clk`` clocks only the 74 flops of the register port's bus half and
 its synchronizers, in the west strip.
 
-The insertion delays below come from the flat view of the build of
-``34de383``. ``make flat-timing`` wrote each level's netlist and SPEF and
-passed in both modes at both corners. We then read the clock arrival at
-every register's clock pin in that view, the tiles' register files
-included. The ranges run from the earliest to the latest arrival with the
-5% derates.
+The insertion delays below come from the flat view of ``dc2e4f7``: the
+netlists and SPEF that ``make flat-timing`` wrote from both routed levels of
+the clean clone, which passed in both modes at both corners. We read the
+clock arrival at every register's clock pin in that view, the tiles'
+register files included, in a session of our own at each corner. The
+ranges run from the earliest early to the latest late arrival, with the 5%
+derates. A tile's clock pin is taken at the input of its root buffer, just
+inside the pin. The top's flops are grouped by place: west of tile 0
+(x below 13.392), in the east strip (x above 474.768), and the rest.
 
 =======================================================  ================  ================
 Path                                                     SS (ps)           FF (ps)
 =======================================================  ================  ================
-``clk`` to the six tile clock pins                       119.5 to 145.5    75.2 to 90.2
-``clk`` to the 7,627 flops and 16 register files of      364.8 to 474.1    229.0 to 298.8
-each tile
-``clk`` to the top's 1,165 flops west of tile 0          399.5 to 468.0    242.1 to 284.9
-``clk`` to the top's 161 flops in the east strip         403.9 to 468.0    243.4 to 282.8
-``clk`` to the top's other 197 flops                     393.9 to 468.2    234.7 to 279.5
-``reg_clk`` to its 74 flops                              75.5 to 90.3      43.2 to 52.5
+``clk`` to the six tile clock pins                       107.1 to 131.4    67.1 to 84.6
+``clk`` to the 7,627 flops of each tile                  350.5 to 457.8    218.0 to 295.5
+``clk`` to the 16 register files of each tile            331.4 to 417.6    206.7 to 271.4
+``clk`` to the top's 1,303 flops west of tile 0          386.6 to 456.8    241.5 to 283.3
+``clk`` to the top's 183 flops in the east strip         387.0 to 446.8    236.4 to 273.0
+``clk`` to the top's other 37 flops                      383.2 to 446.2    238.0 to 279.5
+``reg_clk`` to its 74 flops                              66.9 to 80.4      40.0 to 48.0
 =======================================================  ================  ================
 
-At SS the mean arrival is 404.9 to 410.6 ps in the six tiles and 432.8 ps
-at the top's own registers. The tree builder delays the top's registers to
-meet the tiles' registers, which it sees through the tiles' timing views.
-In the same flat view the worst path of the whole block has 30.4 ps of
-setup slack at SS, inside tile 5, and 15.1 ps of hold slack at FF, in the
-top's own logic.
+At SS the mean arrival, midway between early and late, is 396.1 to 400.1 ps
+at the flops of the six tiles and 420.3 ps at the top's own registers. The
+register files take their clock two tree levels above their register leaf
+(``flow/mlse_tile/clock_tree.mk``), so their mean is about 26 ps earlier,
+370.2 to 374.2 ps. The register files' clock pins are loaded as their
+typical-only model states, so their figures are estimates. The tree builder delays the top's registers to meet
+the tiles' registers, which it sees through the tiles' timing views.
+
+In the same flat view the worst path of the whole block has 56.1 ps of setup
+slack at SS, in the top's own logic from ``u_config.coef[2]`` into the
+filter, and 4.0 ps of hold slack at FF, from ``reg_wdata[9]`` into the
+register port. Between neighbouring tiles the hold slack is at least
+27.9 ps at FF (``make flat-timing`` on the same clone).
 
 The port budgets are counted from the mean clock arrival at the top's own
-registers, as the SDC states. The timing models written by ``make handoff``
-count them from the clock edge at the pin, with the insertion delay inside
-the model. The chip times the block's ports with those models and sets no
+registers, as the SDC states. Sign-off's timing of the top, with the tiles
+as macros, puts that reference at 422.6 ps at SS and 263.3 ps at FF
+(``top-15``). The timing models written by ``make handoff`` count them from
+the clock edge at the pin, with the insertion delay inside the model. The
+chip times the block's ports with those models and sets no
 clock latency of its own for the block.
 
 Port budgets
@@ -123,7 +142,7 @@ register port. Each is active low and passes a two-flop synchronizer of its
 own clock. No flop has an asynchronous reset, so both clocks must run while
 a reset pin is low. The edges at which each domain is in reset, and what
 happens to a handshake that meets a reset, are in *Nebo-MLSE interface*,
-section Resets. One edge with the pin low is enough.
+section Resets. After power-up, one edge with the pin low is enough.
 
 The core reset reaches the engines over the sample chain, one register per
 stage. Tile ``k``'s engines are in reset from ``5 + k`` edges after the
@@ -134,8 +153,9 @@ before the reset reaches ``out_llr``.
 A start-up runs as follows:
 
 1. Start ``clk`` and ``reg_clk``.
-2. Hold ``rst_n`` and ``reg_rst_n`` low for at least one edge of their own
-   clock, then release them.
+2. Hold ``rst_n`` and ``reg_rst_n`` low from power-up. Release ``rst_n``
+   only after ``reg_rst_n`` has been low at three ``reg_clk`` edges in a
+   row. ``reg_rst_n`` may rise before or after it.
 3. From the first ``reg_clk`` edge after the register-port reset, read
    ``ID`` (``0x4D4C5301``) and ``LATENCY`` (140).
 4. Write ``COEF`` and ``LEVEL0`` to ``LEVEL3`` where the channel needs
@@ -163,22 +183,26 @@ in which ``clk`` and ``reg_clk`` both run at 10 ns.
 ===========  ===========  ==============  ==================================================
 Chains       Clock        Flops each      Path
 ===========  ===========  ==============  ==================================================
-0 to 15      ``clk``      2,950 to 2,958  ``scan_in[i]``, 94 to 96 of the top's flops west
-                                          of the die's middle, chain ``i`` of tiles 0 to 5
-                                          (476 or 477 flops each), the top's flops east of
+0 to 15      ``clk``      2,897 to 3,060  ``scan_in[i]``, the top's flops west of the
+                                          die's middle, chain ``i`` of tiles 0 to 5
+                                          (467 to 494 flops each), the top's flops east of
                                           it, ``scan_out[i]``
 16           ``reg_clk``  74              ``scan_in[16]``, the register port's flops,
                                           ``scan_out[16]``
 ===========  ===========  ==============  ==================================================
 
-Chains 4, 5, 6, 8, 9, 10 and 11 have an odd length in the build of
-``34de383``.
+Each of chains 0 to 15 holds 94 to 96 of the top's flops. Chain ``i`` has
+the same length in every tile. The tile's chains are stitched again by clock
+leaf once its tree stands (``flow/mlse_tile/clock_tree.mk``), and they
+differ by up to 27 flops. In the build of ``dc2e4f7`` tile chains 0, 1, 4, 5, 6, 9, 11, 12 and 15 and top chains 4, 5,
+6, 8, 9, 10 and 11 have an odd length.
 
 The flops have only an inverting output, so a chain of odd length inverts.
-No chain has an inverter of its own. ``make scan-top`` shifts a pattern
-through every chain of the routed netlists (``runs/scan_shift.rst``), and
-it passed on the build of ``34de383`` in 5,920 shift cycles. No capture
-patterns are generated for the block.
+No chain has an inverter of its own. ``make scan-tile`` and ``make
+scan-top`` shift a pattern through every chain of the routed netlists
+(``runs/scan_shift.rst``). On the clean clone of ``dc2e4f7`` both passed,
+the tile in 992 shift cycles and the top in 6,124, with no bit wrong. No
+capture patterns are generated for the block.
 
 LLRs to the FEC decoder
 -----------------------
@@ -208,7 +232,7 @@ Power
 -----
 
 The top carries the supply over the whole die on straps of the layers'
-largest width, as in the DEF of the build of ``34de383``:
+largest width, as in the routed DEF of ``dc2e4f7`` (``top-15``):
 
 =====  ===========  =======  ===================  ===================  ==============
 Layer  Direction    Width    ``VDD`` centres      ``VSS`` centres      Straps a rail
@@ -236,22 +260,27 @@ timed at SS with 0.63 V. The chip must therefore hold at least
 0.63 + 2 x 0.021 = 0.672 V between ``VDD`` and ``VSS`` at the join points
 under the slow conditions.
 
-Sign-off's own drop check feeds each tile's current into one node of each of
-its supply pins and misses the top's share for that reason
-(``runs/top_ir_drop.rst``). With the tiles' current spread over their straps,
-``make ir-spread`` reads 1.39% on ``VDD`` and 1.47% on ``VSS`` in the top
-(``top-13``), and a tile adds 0.60% of its own.
+Sign-off's own drop check reads 4.33% on ``VDD`` and 4.63% on ``VSS`` on
+``top-15``, at the middle row of tiles 2 and 1. It feeds each tile's current
+into one node of each of the tile's supply pins and so crowds it there
+(``runs/top_ir_drop.rst``), and the item is open as a fault of the analysis.
+With the tiles' current spread over their straps, ``make ir-spread`` on the
+same clone reads 1.396% on ``VDD`` and 1.471% on ``VSS`` in the top, and the
+tile's own sign-off reads 0.60% and 0.56% inside a tile (``tile-13``).
+Added, the two stay below 2.1% on either rail, against the block's 3%.
 
-The abstract that ``make handoff`` writes gives the M9 straps as the block's
-``VDD`` and ``VSS`` pins, so a chip flow that joins supplies by pin finds
-them.
+In the routed top the 76 M9 straps of each rail are its ``VDD`` and ``VSS``
+pins (``a04985b``), and the abstract that ``make handoff`` writes gives them
+the same way, so a chip flow that joins supplies by pin finds them. Besides
+them each rail has small pin marks of its M1 and M2 rails and M8 straps at
+the east and west edges.
 
-At the workload the block draws about 0.9 W: each tile 148.4 mW (the tile's
-run on ``3d977e8``) and the top's own logic 6.7 mW. That is about 1.3 A on
-each rail, or 3.8 mA a join point. It is an estimate, at the typical corner,
+At the workload the block draws 896.5 mW (``top-15``): each tile 148.3 mW
+(``tile-13``) and the top's own logic 6.7 mW. That is about 1.28 A on each
+rail, or 3.7 mA a join point. It is an estimate, at the typical corner,
 with the register files on their typical-only model, whose own power (about
 6.5 mW each at this clock) is counted together with the specification's
-1.5 mW each. The register files are 127.6 mW of a tile's 148.4 mW.
+1.5 mW each. The register files are 127.6 mW of a tile's 148.3 mW.
 
 Layers
 ------
@@ -274,15 +303,11 @@ outline every layer is the chip's.
 Open items
 ----------
 
-These stand in ``tb/pending`` and concern the chip:
+This stands in ``tb/pending`` and concerns the chip:
 
 - ``nebo_mlse:ir``, a fault of the drop analysis. It feeds each tile's
   current into one node of each M5 supply pin, so a tile's current crowds
-  into the micron of each strap next to the tile's middle row and the check
-  reads 4.39% on ``VDD`` and 4.98% on ``VSS``. With the current spread over
-  the straps the same grid reads 1.39% and 1.47% (`Power`_).
-
-The power-up order of the two resets is part of *Nebo-MLSE interface*,
-section on resets: ``rst_n`` must stay low until the register port's own
-reset has cleared it, or a request that the port powered up with can be
-served after the core's reset.
+  into the micron of each strap next to the tile's middle row. On
+  ``top-15`` the check reads 4.33% on ``VDD`` and 4.63% on ``VSS``. With the
+  current spread over the straps the same grid reads 1.396% and 1.471%
+  (`Power`_).
