@@ -121,9 +121,11 @@ copy passed all twelve runs.
 Other survivors
 ---------------
 
-- 103 keeps the memory reading after the backward pass. It reads words 56 to
-  63 in the cycles before the next forward pass reloads the address, and
-  nothing uses that data.
+- 103 keeps the memory reading after the backward pass. Between resets it
+  reads words 56 to 63 in the cycles before the next forward pass reloads the
+  address, and nothing uses that data. After a core reset it can emit stale
+  rows onto the first words accepted (below), and the held resets that
+  ``test=core_reset`` now ends in every cycle of the frame catch it.
 - 111 is new in this draw and open. It keeps word 58 of engine 3 in tile 1
   from taking the trailing fill, so that in a window whose last cycle is empty
   the third trailing warm-up entry stays empty. No run caught it on
@@ -301,8 +303,70 @@ the reset ended 56 to 62 cycles into the old frame:
 
    ERROR run reset_sweep at 5474000: LLR mismatch after edge 6390 (epoch 15 cycle 5) lane 8: expected b1 31 b0 31, got b1 31 b0 28
 
-The bench's three held resets end in other phases, and its twelve runs pass
-with the fault in every engine, so 103 of the top's check is open as well.
+The bench's three held resets ended in other phases, and its twelve runs
+passed with the fault in every engine.
+
+Held resets in every cycle of the frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=core_reset`` now ends 64 held resets of 60 edges in traffic, one in
+each cycle of the frame. Each starts at least three frames after the one
+before has ended, so that the first LLRs after it are out, and one cycle later
+in the frame than the one before. The CTRL write sampled inside each reset
+resumes acceptance within a few cycles of its end. The case rests on the
+interface's rules for a core reset alone: the frame restarts with the first
+cycle sampled after the reset, and the LLRs of every cycle accepted after it
+must come out as the model has them. The run grew from 7 to 24 simulated
+microseconds, 0.9 to 2.2 s.
+
+On a scratch copy of the RTL outside the repository, with the fault of 103 in
+engine 3 of tile 5 and the assertions left out as in the mutant check, the
+run failed with 253 errors:
+
+.. code-block:: text
+
+   ERROR run core_reset at 17002000: LLR mismatch after edge 19985 (epoch 63 cycle 5) lane 6: expected b1 31 b0 -31, got b1 -31 b0 -31
+   run core_reset: 8964 LLR words checked, 0 of 0 STATUS reads judged, 253 errors
+
+The other eleven runs passed on that copy, and all twelve passed on the
+unchanged RTL. With the new case the bench and coverage checks pass at both
+levels on the RTL of ``c2a7adc``, which is that of ``7716988``:
+
+.. code-block:: text
+
+   signoff run signoff/nebo_mlse.toml --only lock,design,bench,coverage
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  bench        16 of 16 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 117 s
+   signoff run signoff/mlse_tile.toml --only lock,design,bench,coverage
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 27 s
+   PASS  bench        15 of 15 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 109 s
+
+The top's mutant check on the same tree drew the same mutants, and
+``test=core_reset`` caught 103. Survivors 98 and 100 are left, both proved
+invisible above (five cores, 978 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 978 s
+     all: 100 % (at least 85), 30 of 30 caught (7 others proved equivalent)
+     control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+===============  ====================  ====================
+Top's check      ``37b2f9e``           With the phase sweep
+===============  ====================  ====================
+all caught       30 of 30              30 of 30
+control caught   17 of 20              18 of 20
+survivors        98, 100, 103          98, 100
+===============  ====================  ====================
+
+The new case does not reach survivor 100 of the tile's own check. With that
+fault in engine 0 of every tile the scratch run of ``test=core_reset`` passed,
+as the sweep above leads one to expect, because engine 0's rows fall on words
+that left before the reset ended.
 
 Leading warm-up words in the window memory (102)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,5 +413,5 @@ it reaches the ports:
 In the twelve scratch runs ``u_bank0_low`` was read with pair 1 selected
 26,593 to 161,814 times, never at the word written in that cycle.
 
-Not run: the check itself after these notes, gate-level simulation of any
+Not run: the tile's own check after these notes, gate-level simulation of any
 fault, and the scratch sweep with 100 in engines 1 and 2.

@@ -6,6 +6,7 @@ module nebo_mlse_tb;
   localparam int MAX_REPORTS = 20;
   localparam int LATENCY_LIMIT = 160;
   localparam int QUIET_EDGES = 200;      // longer than any legal latency
+  localparam int FRAME_CYCLES = 64;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS = 7.31;   // keeps reg_clk edges off the clk grid
   localparam real WATCHDOG_NS = 60000.0;
@@ -778,6 +779,7 @@ module nebo_mlse_tb;
   task automatic run_core_reset();
     int lengths [3] = '{1, 2, 20};
     int held_lengths [3] = '{60, 77, 95};
+    int start;
     symbol_step = 14;
     post_q6 = 0;
     noise_span = 240;
@@ -796,6 +798,18 @@ module nebo_mlse_tb;
       held_reset(held_lengths[i]);
       clk_cycles(200);
     end
+
+    // held resets ending in every cycle of the frame
+    // Each reset starts three frames or more into the frame begun by the one
+    // before, once that frame's first LLRs are out, and one cycle later in the
+    // frame than the last.
+    for (int phase = 0; phase < FRAME_CYCLES; phase++) begin
+      start = 3 * FRAME_CYCLES + phase;
+      while (start < epoch.cycles()) start += FRAME_CYCLES;
+      wait_cycle(start);
+      held_reset(60);
+    end
+    clk_cycles(200);
 
     // short resets swept across the serving of a CTRL write
     for (int step = 0; step < 6; step++) begin
