@@ -68,3 +68,21 @@ The hold between neighbouring tiles in the flat view fell from 52 to 58 ps to
 
 The pictures ``runs/nebo_mlse_final.png`` and ``runs/mlse_tile_final.png`` come
 from this build (``make picture-top-final picture-tile-final``, scaled down).
+
+Release runs
+------------
+
+``signoff run --release`` ran at each level on the same build after
+``runs/signoff.csv`` had been written from the clean run (``c3682ad``), each
+with its own output folder, so that the top's ``levels`` and ``power`` checks
+read the tile's run of ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nebo_mlse (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails, so the top's drop item, open under
+its ``tool:`` row, fails there. Every other check passed, ``record`` among
+them, and the top's ``drc`` took 5,419 s on five jobs. The reports are
+``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
