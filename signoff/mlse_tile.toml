@@ -49,6 +49,15 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# TILE BENCH
+# Drives the tile's own chain ports and ends a reset in every cycle of the
+# frame, so that a row left over from before a reset shows on the tile's LLR
+# lanes, where the top's output stage would zero it.
+[[extra_bench]]
+top = "mlse_tile_tb"
+files = ["tb/mlse_tile_tb.sv"]
+plusargs = ["+tile=0", "+tile=1", "+tile=2", "+tile=3", "+tile=4", "+tile=5"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
