@@ -57,9 +57,16 @@ handoff: views-tile views-top modes-tile modes-top
 
 # SIGN-OFF
 # The top's levels check reads the tile's report from its default folder.
+# Every step runs even when one before it fails, and the target fails at the
+# end, so that one run reports on all of them.
 signoff: views-tile final-top
-	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS)
-	$(MAKE) --no-print-directory tests checks scan-tile scan-top flat-timing ir-spread
+	@failed=""; \
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS) || failed="$$failed mlse_tile"; \
+	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS) || failed="$$failed nebo_mlse"; \
+	for step in tests checks scan-tile scan-top flat-timing ir-spread; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF STEPS PASSED"
 
 .PHONY: help handoff bench layout-tile layout-top mutants place route early checks equivalence ci-steps ci signoff
