@@ -175,7 +175,7 @@ The check drives the tile through the top's bench and switches a mutant on for
 the whole module, so each fault sits in all six tiles. Its equivalence proofs
 leave the tile's inputs free and found all four different. Survivors 8, 102
 and 107 change nothing at the tile's ports, as proved below. Survivor 100 does,
-and is open.
+and the tile's own bench added on ``fda212a`` now catches it (below).
 
 We put each fault by hand into a scratch copy of the RTL outside the
 repository and ran the tile's twelve bench runs. Every run recorded
@@ -241,8 +241,8 @@ The trade is invisible at the ports:
 Engine 2 of tile 2 therefore emits exactly the rows that engine 0 emits in the
 design, in the same cycles, and the other way round.
 
-Window memory read after a reset (100), open
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Window memory read after a reset (100)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``memory_read_address`` counts down in every cycle, also between backward
 passes, and wraps from 0 to 63. In the design ``memory_read`` is set by
@@ -290,7 +290,8 @@ never did.
 A test that sees the fault must watch a tile's ``llr_out_data``. A tile emits
 no row of its own in the 129 cycles after its reset ends, so in those cycles its
 LLR output must equal its LLR input of the cycle before. The case above breaks
-that. The bench has no such check and was not changed, so 100 stays open.
+that. The top's bench has no such check, and the tile's bench below was
+written for it.
 
 The same fault was survivor 103 of the top's check, in engine 3 of tile 5
 (first cycle 61), and the note on it above holds only between resets. There the
@@ -368,6 +369,64 @@ fault in engine 0 of every tile the scratch run of ``test=core_reset`` passed,
 as the sweep above leads one to expect, because engine 0's rows fall on words
 that left before the reset ended.
 
+Tile bench on the chain ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/mlse_tile_tb.sv`` drives one tile through its own chain ports, as the
+top's chain does: random samples with one cycle in eight empty, the frame
+marker in the first cycle after a reset and every 64 cycles from there, and a
+random LLR input word at every edge. It ends 64 resets in traffic, the n-th in
+cycle ``n`` of the frame that was running when it began, with lengths from 1
+to 60 edges. From the second to the 119th edge after each reset (and after the
+power-up reset) it compares the LLR output with the LLR input of the edge
+before, on every lane.
+
+The bound comes from the tile's part of the latency (*Nebo-MLSE design plan*,
+section Latency). A window that starts after the reset has its first row out
+130 edges after its first word left the sample register, and a core reset
+clears every window before it, so no row of the tile's own may come out
+earlier. The check stops ten edges short of that. It starts at the second
+edge, because the engines take the reset from the chain's reset register: a
+row that leaves the engines at the last reset edge is still registered at the
+first. The first version checked that edge too and failed in tiles 3, 4 and
+5 after a reset of one edge, one word each.
+
+The signoff configuration of the tile runs it as an extra bench, once for
+each tile index. Each run takes about 0.3 s.
+
+=================================  ====================================
+Bench run on                       Result (six runs, tiles 0 to 5)
+=================================  ====================================
+RTL of ``fda212a``                 pass, 7,735 words checked a run
+Scratch copy with fault 100,       fail in every run, 336 to 566 words
+assertions left out                wrong, the first 72 to 85 edges
+                                   after a reset
+=================================  ====================================
+
+.. code-block:: text
+
+   ERROR tile 0 at 405000: LLR output 83 edges after reset is not the LLR input of the edge before
+     lane 0: got 7e1, expected 4b2
+   tile 0: 65 resets, 7735 LLR words checked after them, 336 errors
+   BENCH FAIL
+
+The tile's design, bench, coverage and mutant checks then ran on
+``fda212a`` (``signoff run signoff/mlse_tile.toml --only
+design,bench,coverage,mutants``, six cores). The mutants are the same draw,
+and 100 was caught by the run with tile index 4:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 294 s
+     all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+     control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+     note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+At a release only the design's own bench counts, and there the tile's figure
+stays at 17 of 20. Lines and branches reached 98.7% and 98.9%. Survivors 8,
+102 and 107 are left, each proved above or below to change nothing at the
+tile's ports.
+
 Leading warm-up words in the window memory (102)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -413,5 +472,5 @@ it reaches the ports:
 In the twelve scratch runs ``u_bank0_low`` was read with pair 1 selected
 26,593 to 161,814 times, never at the word written in that cycle.
 
-Not run: the tile's own check after these notes, gate-level simulation of any
-fault, and the scratch sweep with 100 in engines 1 and 2.
+Not run: gate-level simulation of any fault, and the tile's bench on the
+routed netlist, which the sign-off's gate simulation does not take.

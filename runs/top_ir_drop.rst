@@ -96,3 +96,23 @@ Not checked: the tile's own drop (0.60% in its own run) adds to these
 figures, so a cell in a tile sees about 1.5% at most, against the 3% of the
 specification. The power of both levels is an estimate, since the register
 files have a typical-only view.
+
+The check run again
+-------------------
+
+We ran the ``ir`` check once more, alone, on the routed top of ``top-15``
+(the clean build of ``dc2e4f7``) with the same sign-off command, 1.6d, in a
+folder of its own (``signoff run signoff/nebo_mlse.toml --only ir``, 683 s):
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 683 s
+           fail drop/VDD: 4.3324 % (at most 2.2), 30.3 mV at g_tile[2].u_tile (202.008, 111.24)
+           fail drop/VSS: 4.6313 % (at most 2.2), 32.4 mV at g_tile[1].u_tile (124.92, 111.24)
+
+The figures equal those of the whole run, and the segments of the strap at
+x = 197.688 um that carry more than 0.1 mA are the same as above: 3.74 mA and
+2.32 mA on either side of the middle node, 3.33 mA and 2.70 mA in the end
+stubs, and under 0.35 mA anywhere else along the strap. The analysis still
+feeds each pin shape at one node, and the item stays open under its
+``tool:`` row.
