@@ -57,13 +57,15 @@ flat-timing: $(call stage_stamp,$(FLAT_STAGE),TILE) $(call stage_stamp,$(FLAT_ST
 # tile's report.
 IR_DIR      := build/ir_spread
 IR_SINKS    ?= spread
+IR_MACRO_MW ?=
 IR_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEF) $(TILE_VIEWS)/mlse_tile.lef
 
 ir-spread: $(TOP_FINAL_STAMP)
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(PYTHON) scripts/power_sources.py signoff/nebo_mlse.toml > $(IR_DIR)/sources.tcl
-	$(PYTHON) scripts/ir_inputs.py build/signoff/mlse_tile/report.json signoff/nebo_mlse.limits.toml > $(IR_DIR)/inputs.sh
+	IR_MACRO_MW=$(IR_MACRO_MW) $(PYTHON) scripts/ir_inputs.py build/signoff/mlse_tile/report.json \
+		signoff/nebo_mlse.limits.toml signoff/mlse_tile.limits.toml > $(IR_DIR)/inputs.sh
 	. $(IR_DIR)/inputs.sh && LEF_FILES="$(IR_LEFS)" DEF_FILE=$(TOP_DIR)/final/nebo_mlse.def \
 		POWER_TSV=build/signoff/nebo_mlse/power/instances.tsv SOURCES_TCL=$(IR_DIR)/sources.tcl \
 		OUT_DIR=$(abspath $(IR_DIR)) IR_SINKS=$(IR_SINKS) $(GRID_RUN) scripts/ir_spread.tcl > $(IR_DIR)/run.log 2>&1 \
