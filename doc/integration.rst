@@ -280,7 +280,9 @@ At the workload the block draws 896.5 mW (``top-15``): each tile 148.3 mW
 rail, or 3.7 mA a join point. It is an estimate, at the typical corner,
 with the register files on their typical-only model, whose own power (about
 6.5 mW each at this clock) is counted together with the specification's
-1.5 mW each. The register files are 127.6 mW of a tile's 148.3 mW.
+1.5 mW each. The register files are 127.6 mW of a tile's 148.3 mW. With
+each register file at 1.5 mW, as the specification takes it for the drop, a
+tile draws 44.7 mW and the block about 275 mW (``runs/top_ir_drop.rst``).
 
 Layers
 ------

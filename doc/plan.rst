@@ -359,7 +359,10 @@ die is narrower than the 515 um first planned.
 - The static IR-drop limit of 3% is shared as 2.2% for the top and 0.8% for a
   tile, with each macro at 1.5 mW. A tile draws about 150 mW (the sign-off's
   estimate from the workload run), so the six tiles draw about 0.9 W over
-  0.11 mm2, 1.3 A on each rail.
+  0.11 mm2, 1.3 A on each rail. That estimate counts each register file at
+  its view's own 6.5 mW and adds the 1.5 mW of the locked limits on top. With
+  each register file at 1.5 mW, as the limit is stated here, a tile draws
+  about 45 mW (``runs/top_ir_drop.rst``).
 - The top's drop is judged with ideal supplies on its M9 straps every 12.5 um
   across and 25 um along the die for each rail (342 points a rail). They stand
   for the chip's own grid, which must join every second M9 strap of each rail

@@ -28,3 +28,4 @@ top-14,nebo_mlse,a04985b,routed,56.1,0.0,3.8,0,0,not measured,eco.rst
 tile-13,mlse_tile,dc2e4f7,whole sign-off passed,61.9,0.0,4.3,0,0,9728,final_signoff.rst
 top-15,nebo_mlse,dc2e4f7,whole sign-off with ir open,64.1,0.0,3.7,0,0,92350,final_signoff.rst
 top-16,nebo_mlse,dc2e4f7,ir check again on the layout of top-15,not timed,not timed,not timed,0,not checked,not measured,top_ir_drop.rst
+top-17,nebo_mlse,dc2e4f7,own drop check with each register file at 1.5 mW on the layout of top-15,not timed,not timed,not timed,0,not checked,not measured,top_ir_drop.rst

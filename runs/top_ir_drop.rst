@@ -116,3 +116,46 @@ x = 197.688 um that carry more than 0.1 mA are the same as above: 3.74 mA and
 stubs, and under 0.35 mA anywhere else along the strap. The analysis still
 feeds each pin shape at one node, and the item stays open under its
 ``tool:`` row.
+
+Register files at the specification's power
+-------------------------------------------
+
+The specification takes each 64x64 register file at 1.5 mW for the drop. The
+locked limits give ``macro_mw.fakeregfile_64x64 = 1.5``, which the sign-off's
+power check adds to each instance's Liberty power, and the register file's
+typical-only view already draws 6.48 mW at this clock (``power/instances.tsv``
+of ``tile-13``). A tile is then 148.3 mW, of which its 16 register files are
+127.6 mW. With each register file at 1.5 mW the tile would draw 44.7 mW.
+
+``make ir-spread IR_MACRO_MW=1.5`` takes each register file of the tile at
+the given power in place of its Liberty power and the added 1.5 mW
+(``scripts/ir_inputs.py``), and keeps everything else. We ran it on the
+layout of ``top-15`` in both modes of feeding the tiles:
+
+.. code-block:: text
+
+   # 16 register files: 103.621 mW from Liberty and 24.000 mW from macro_mw replaced by 24.000 mW; tile 148.296 -> 44.675 mW
+   IR_SINKS=centre
+   IR SPREAD PASS VDD: 1.370% (9.6 mV) at FILLER_573_218 M1 (11.8260, 154.7100), limit 2.2%
+   IR SPREAD PASS VSS: 1.512% (10.6 mV) at ir_sink_g_tile\[1\].u_tile_VSS_23 M1 (91.8000, 111.2400), limit 2.2%
+   IR_SINKS=spread
+   IR SPREAD PASS VDD: 1.376% (9.6 mV) at FILLER_573_218 M1 (11.8260, 154.7100), limit 2.2%
+   IR SPREAD PASS VSS: 1.395% (9.8 mV) at FILLER_571_218 M1 (11.8260, 154.4400), limit 2.2%
+
+=====================================  ===============  ===============
+Own check on ``top-15``                 VDD              VSS
+=====================================  ===============  ===============
+Tiles at 148.3 mW, current spread       1.396%           1.471%
+Tiles at 44.7 mW, current at middle     1.370%           1.512%
+Tiles at 44.7 mW, current spread        1.376%           1.395%
+=====================================  ===============  ===============
+
+At the specification's power the top's drop stays under its 2.2% even when
+each tile's current enters its straps at their middles, as the sign-off's
+check feeds it. The worst node then lies in the top's own west strip on
+``VDD`` and still at a tile's middle on ``VSS``. The locked value adds the
+1.5 mW to the view's own power instead of taking the register file at
+1.5 mW, so the sign-off's figures count more than three times the power that
+the specification allows for the register files. This is listed in
+``tb/pending`` as a misstatement of the limit. The locked file was not
+changed, and the sign-off's check still runs with it.
