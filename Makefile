@@ -57,8 +57,11 @@ handoff: views-tile views-top modes-tile modes-top
 
 # SIGN-OFF
 # The top's levels check reads the tile's report from its default folder.
-# Every step runs even when one before it fails, and the target fails at the
-# end, so that one run reports on all of them.
+# Every step runs even when one before it fails, so that one run reports on
+# all of them. The target fails unless both levels say SIGNOFF PASS and every
+# own check passes: an open item leaves the block not signed off.
+verdict = $(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$(1)/report.json
+
 signoff: views-tile final-top
 	@failed=""; \
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS) || failed="$$failed mlse_tile"; \
@@ -66,7 +69,12 @@ signoff: views-tile final-top
 	for step in tests checks scan-tile scan-top flat-timing ir-spread; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "SIGN-OFF STEPS FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF STEPS PASSED"
+	for level in mlse_tile nebo_mlse; do \
+	  verdict=$$($(call verdict,$$level)) || verdict="not read"; \
+	  echo "$$level: SIGNOFF $$verdict"; \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF:$$(echo $$failed | tr ' ' '\n' | sort -u | tr '\n' ' ')"; exit 1; fi; \
+	echo "SIGNED OFF: both levels passed, and every own check"
 
 .PHONY: help handoff bench layout-tile layout-top mutants place route early checks equivalence ci-steps ci signoff
