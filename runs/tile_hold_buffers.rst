@@ -56,16 +56,16 @@ which the ECO stage confirmed in its four sessions.
 Figures
 -------
 
-=============================  ==================  ===================
+=============================  ===================  ===================
 Figure                         Before, ``tile-11``  After, ``tile-12``
-=============================  ==================  ===================
-Hold buffers                   10,223              1,690
-Placed cells                   49,039              40,462
-Design area (cells, macros)    10,193 um2          9,885 um2
-Setup at SS, flow              not kept            +47.4 ps
-Hold at FF, flow               +17.8 ps            +5.2 ps
-Power, sign-off estimate       149.9 mW            148.4 mW
-=============================  ==================  ===================
+=============================  ===================  ===================
+Hold buffers                   10,223               1,690
+Placed cells                   49,039               40,462
+Design area (cells, macros)    10,193 um2           9,885 um2
+Setup at SS, flow              not kept             +47.4 ps
+Hold at FF, flow               +17.8 ps             +5.2 ps
+Power, sign-off estimate       149.9 mW             148.4 mW
+=============================  ===================  ===================
 
 The power barely moves, because 127.6 mW of the tile's 148.4 mW are the
 register files, whose typical-only view (an estimate) is counted together with

@@ -5,18 +5,18 @@ The tile was synthesized at full size and placed with its floorplan derived
 from the cell count. The figures below are at placement with ideal clocks and
 before timing repair, at SS with the 5% derates.
 
-=====================  ===========  ===========
-Figure                 tile-01      tile-02
-=====================  ===========  ===========
-Synthesized cells      33,567       34,812
-Registers              7,447        7,515
-Cell area (synthesis)  8,470 um2    8,584 um2
-Die                    70.8 x 211.7 71.3 x 213.8
-Utilization            63%          65%
-WNS                    -68.8 ps     -156.8 ps
-TNS                    -267.8 ps    -156.8 ps
-Worst hold             6.8 ps       1.9 ps
-=====================  ===========  ===========
+=====================  ============  ============
+Figure                 tile-01       tile-02
+=====================  ============  ============
+Synthesized cells      33,567        34,812
+Registers              7,447         7,515
+Cell area (synthesis)  8,470 um2     8,584 um2
+Die                    70.8 x 211.7  71.3 x 213.8
+Utilization            63%           65%
+WNS                    -68.8 ps      -156.8 ps
+TNS                    -267.8 ps     -156.8 ps
+Worst hold             6.8 ps        1.9 ps
+=====================  ============  ============
 
 The die is derived from the netlist: cells with the scan flops' area, and the
 16 register files, at 62% and the 220:74 outline. Utilization reads a little

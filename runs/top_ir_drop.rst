@@ -44,16 +44,16 @@ tile itself the cells draw it all along the strap.
 Drop along the worst path, from the currents in the file and the sheet
 resistances of the check (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square):
 
-===========================================================  =========  ========
-Stretch (tile 2, strap at x = 197.688 um)                    Current    Drop
-===========================================================  =========  ========
-M5, middle node to the M6 crossing at y = 110.196 um, 1.04 um  3.78 mA    15.2 mV
-M6, 0.33 um to the M7 strap                                  4.58 mA    2.0 mV
-M7, 1.91 um to the M8 strap                                  5.06 mA    6.7 mV
-M8, 3.1 um to the first via up to M9                         up to 7.5  3.0 mV
-V5 to V8 and M9 to the sources (the rest)                               3.8 mV
-Total at the tile's middle                                              30.7 mV
-===========================================================  =========  ========
+=============================================================  ============  =======
+Stretch (tile 2, strap at x = 197.688 um)                      Current       Drop
+=============================================================  ============  =======
+M5, middle node to the M6 crossing at y = 110.196 um, 1.04 um  3.78 mA       15.2 mV
+M6, 0.33 um to the M7 strap                                    4.58 mA       2.0 mV
+M7, 1.91 um to the M8 strap                                    5.06 mA       6.7 mV
+M8, 3.1 um to the first via up to M9                           up to 7.5 mA  3.0 mV
+V5 to V8 and M9 to the sources (the rest)                                    3.8 mV
+Total at the tile's middle                                                   30.7 mV
+=============================================================  ============  =======
 
 Half of the drop lies in one micron of a tile pin next to the point where the
 analysis puts the current, and most of the rest in the few vias and straps
