@@ -1,6 +1,41 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Run on 4987731
+--------------
+
+``make signoff JOBS=8 THREADS=8`` ran on a fresh clone of ``4987731`` with an
+empty build folder, in 129 minutes while other runs shared the machine. This
+commit adds the tile's reset bench (``fda212a``) and lets ``make signoff`` go
+on after a failing step. The layout sources are those of ``dc2e4f7``.
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN nebo_mlse (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- Both levels rebuilt to the same layout. Every figure that
+  ``scripts/record_figures.py`` writes came out equal to those of
+  ``dc2e4f7`` (``runs/signoff.csv`` did not change), and the top's ``record``
+  check passed.
+- The only item left is the top's drop, open under its ``tool:`` row with the
+  same 4.33% and 4.63% (``runs/top_ir_drop.rst``).
+- The top's ``drc`` passed in 4,592 s on 221 of the die's 1,104 windows.
+- The tile's mutant check caught 18 of 20 in control logic with the tile's
+  bench, and 17 of 20 by the block's bench alone (``runs/mutants.rst``).
+- The own checks all passed in the same run: ``make tests``, ``checks``,
+  ``scan-tile`` (16 chains), ``scan-top`` (17 chains), ``flat-timing`` (worst
+  flat hold 4.0 ps at FF, at the inputs) and ``ir-spread`` (1.396% and
+  1.471%).
+
+With the top at SIGNOFF OPEN, which the sign-off command ends with exit code
+0, the target printed that every step had passed. ``make signoff`` now reads
+both verdicts at the end and fails unless both say PASS (``16f679b``). The
+reports are ``runs/signoff_mlse_tile.txt`` and ``runs/signoff_nebo_mlse.txt``.
+
+Run on dc2e4f7
+--------------
+
 ``make signoff JOBS=8 THREADS=8`` ran on a fresh clone of ``dc2e4f7`` with an
 empty build folder. It rebuilt both levels to GDS, ECO stages included, and
 ran the whole sign-off of the tile and then of the top, in 88.5 minutes. The
@@ -69,8 +104,8 @@ The hold between neighbouring tiles in the flat view fell from 52 to 58 ps to
 The pictures ``runs/nebo_mlse_final.png`` and ``runs/mlse_tile_final.png`` come
 from this build (``make picture-top-final picture-tile-final``, scaled down).
 
-Release runs
-------------
+Release runs on dc2e4f7
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` ran at each level on the same build after
 ``runs/signoff.csv`` had been written from the clean run (``c3682ad``), each

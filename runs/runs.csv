@@ -29,3 +29,5 @@ tile-13,mlse_tile,dc2e4f7,whole sign-off passed,61.9,0.0,4.3,0,0,9728,final_sign
 top-15,nebo_mlse,dc2e4f7,whole sign-off with ir open,64.1,0.0,3.7,0,0,92350,final_signoff.rst
 top-16,nebo_mlse,dc2e4f7,ir check again on the layout of top-15,not timed,not timed,not timed,0,not checked,not measured,top_ir_drop.rst
 top-17,nebo_mlse,dc2e4f7,own drop check with each register file at 1.5 mW on the layout of top-15,not timed,not timed,not timed,0,not checked,not measured,top_ir_drop.rst
+tile-14,mlse_tile,4987731,whole sign-off passed,61.9,0.0,4.3,0,0,9728,final_signoff.rst
+top-18,nebo_mlse,4987731,whole sign-off with ir open,64.1,0.0,3.7,0,0,92350,final_signoff.rst
