@@ -305,7 +305,7 @@ outline every layer is the chip's.
 Open items
 ----------
 
-This stands in ``tb/pending`` and concerns the chip:
+These stand in ``tb/pending`` and concern the chip:
 
 - ``nebo_mlse:ir``, a fault of the drop analysis. It feeds each tile's
   current into one node of each M5 supply pin, so a tile's current crowds
@@ -313,3 +313,9 @@ This stands in ``tb/pending`` and concerns the chip:
   ``top-15`` the check reads 4.33% on ``VDD`` and 4.63% on ``VSS``. With the
   current spread over the straps the same grid reads 1.396% and 1.471%
   (`Power`_).
+- ``limits:power.macro_mw.fakeregfile_64x64``, the locked power of the
+  register files. It is added to each register file's own Liberty power of
+  6.48 mW, while the specification takes each at 1.5 mW. The power above and
+  both drop figures count the larger value. With 1.5 mW a register file a
+  tile draws 44.7 mW, and the top's drop reads 1.37% on ``VDD`` and 1.51% on
+  ``VSS`` even with each tile fed at its middles (``runs/top_ir_drop.rst``).
