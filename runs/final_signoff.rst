@@ -33,6 +33,25 @@ With the top at SIGNOFF OPEN, which the sign-off command ends with exit code
 both verdicts at the end and fails unless both say PASS (``16f679b``). The
 reports are ``runs/signoff_mlse_tile.txt`` and ``runs/signoff_nebo_mlse.txt``.
 
+Release runs on 4987731
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` then ran at each level on the same build, each in
+its own output folder, the top's on five cores and the tile's on two, while
+the top's whole run was still going:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nebo_mlse (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+These are the results of the release runs on ``dc2e4f7`` below. Under the
+release bars the top's open drop item fails, and everything else passed,
+``record`` among them, and the top's ``drc`` took 6,132 s. The reports are
+``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``. ``make handoff`` then wrote both levels'
+views in the same clone, and the check of the top's GDS found the tile's
+layout placed six times.
+
 Run on dc2e4f7
 --------------
 
@@ -119,5 +138,6 @@ read the tile's run of ``make signoff``:
 
 Under the release bars an open item fails, so the top's drop item, open under
 its ``tool:`` row, fails there. Every other check passed, ``record`` among
-them, and the top's ``drc`` took 5,419 s on five jobs. The reports are
-``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
+them, and the top's ``drc`` took 5,419 s on five jobs. The files
+``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt`` held these
+reports until the runs on ``4987731`` replaced them.
