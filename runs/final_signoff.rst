@@ -33,6 +33,11 @@ With the top at SIGNOFF OPEN, which the sign-off command ends with exit code
 both verdicts at the end and fails unless both say PASS (``16f679b``). The
 reports are ``runs/signoff_mlse_tile.txt`` and ``runs/signoff_nebo_mlse.txt``.
 
+CI's ``.ci/run`` on a clean clone of ``b5f466e``, with an empty home folder
+and at the lowest priority beside this run, passed 20 of 20 steps in 3,625 s.
+The commits after it change only ``make signoff``, the own drop check's
+option and the records, none of which CI runs.
+
 Release runs on 4987731
 ~~~~~~~~~~~~~~~~~~~~~~~
 
