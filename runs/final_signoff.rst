@@ -35,8 +35,9 @@ reports are ``runs/signoff_mlse_tile.txt`` and ``runs/signoff_nebo_mlse.txt``.
 
 CI's ``.ci/run`` on a clean clone of ``b5f466e``, with an empty home folder
 and at the lowest priority beside this run, passed 20 of 20 steps in 3,625 s.
-The commits after it change only ``make signoff``, the own drop check's
-option and the records, none of which CI runs.
+It ran again on a clean clone of ``a3ff8fa``, after the changes to ``make
+signoff`` and the own drop check, alone on the machine: 20 of 20 steps in
+2,708 s.
 
 Release runs on 4987731
 ~~~~~~~~~~~~~~~~~~~~~~~
