@@ -112,6 +112,7 @@ module mlse_engine
 
   mlse_window_memory u_memory (
     .clk             (clk),
+    .scan_en         (scan_en),
     .write_enable    (memory_write),
     .write_pair      (memory_write_pair),
     .write_address   (memory_write_address),

@@ -1,6 +1,7 @@
 // Window memory of one engine: two pairs of 64x64 macros and the registered read stage.
 module mlse_window_memory (
   input  logic         clk,
+  input  logic         scan_en,       // opens the register files' clock gates in shift
   input  logic         write_enable,
   input  logic         write_pair,
   input  logic [5:0]   write_address,
@@ -19,6 +20,7 @@ module mlse_window_memory (
   // PAIR 0
   mlse_sram_64x64 u_bank0_low (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable & ~write_pair),
     .write_address (write_address),
     .write_data    (write_word[63:0]),
@@ -29,6 +31,7 @@ module mlse_window_memory (
 
   mlse_sram_64x64 u_bank0_high (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable & ~write_pair),
     .write_address (write_address),
     .write_data    (write_word[127:64]),
@@ -40,6 +43,7 @@ module mlse_window_memory (
   // PAIR 1
   mlse_sram_64x64 u_bank1_low (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable & write_pair),
     .write_address (write_address),
     .write_data    (write_word[63:0]),
@@ -50,6 +54,7 @@ module mlse_window_memory (
 
   mlse_sram_64x64 u_bank1_high (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable & write_pair),
     .write_address (write_address),
     .write_data    (write_word[127:64]),
