@@ -1,9 +1,10 @@
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# Each macro gets a leaf buffer of its own beside its clock pins, driven
-# from the branch of the nearest register leaf. A register leaf that took the macro pins directly
-# would carry their wires too (some 25 fF a pin) and miss the slew limit.
+# Each macro gets a leaf buffer of its own beside the clock pins that left
+# the tree (its clock gates' pins), driven from the branch of the nearest
+# register leaf. A register leaf that took those pins directly would carry
+# their wires too and miss the slew limit.
 # Only leaves that reach the clock root through buffers alone are taken, so
 # no macro is clocked behind a clock gate.
 proc driver_of {net} {
@@ -47,8 +48,8 @@ if {[llength $::detached_clock_pins]} {
 
     set pins_of {}
     foreach entry $::detached_clock_pins {
-        lassign $entry inst_name pin_name
-        dict lappend pins_of $inst_name $pin_name
+        lassign $entry macro_name inst_name pin_name
+        dict lappend pins_of $macro_name [list $inst_name $pin_name]
     }
     set buffer_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)]
 
@@ -58,17 +59,21 @@ if {[llength $::detached_clock_pins]} {
     # that hold with clock skew rather than with buffers on every input.
     set advance [expr {[info exists ::env(CLOCK_MACRO_ADVANCE)] ? $::env(CLOCK_MACRO_ADVANCE) : 0}]
     set index 0
-    dict for {inst_name pin_names} $pins_of {
-        set macro [$block findInst $inst_name]
+    dict for {macro_name pins} $pins_of {
         set sum_x 0
         set sum_y 0
-        foreach pin_name $pin_names {
-            lassign [[$macro findITerm $pin_name] getAvgXY] found x y
+        foreach pin $pins {
+            lassign $pin inst_name pin_name
+            set iterm [[$block findInst $inst_name] findITerm $pin_name]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
             incr sum_x $x
             incr sum_y $y
         }
-        set x [expr {$sum_x / [llength $pin_names]}]
-        set y [expr {$sum_y / [llength $pin_names]}]
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
 
         set nearest ""
         set best_distance 1e30
@@ -94,8 +99,9 @@ if {[llength $::detached_clock_pins]} {
         set net [odb::dbNet_create $block "clknet_macro_$index"]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
-        foreach pin_name $pin_names {
-            [$macro findITerm $pin_name] connect $net
+        foreach pin $pins {
+            lassign $pin inst_name pin_name
+            [[$block findInst $inst_name] findITerm $pin_name] connect $net
         }
         incr index
     }

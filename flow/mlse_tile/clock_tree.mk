@@ -11,11 +11,10 @@ export PRE_CTS_TCL            = $(ROOT_DIR)/flow/common/pre_clock_tree.tcl
 export POST_CTS_TCL           = $(ROOT_DIR)/flow/common/post_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
-# The register files take their clock two tree levels above their register
-# leaf. That saves about a third of the hold buffers, most of them on the
-# register files' inputs, which need 50 ps of hold at every corner.
+# Each register file's clock pins sit behind its two clock gates, and the
+# gates' clock pins leave the clock net before the tree is built. Each
+# register file's pair of gates then takes its clock from a leaf buffer of
+# its own, two tree levels above the nearest register leaf. The register
+# files' inputs need 50 ps of hold at every corner, and that advance meets
+# part of it with clock skew rather than buffers on every input.
 export CLOCK_MACRO_ADVANCE    = 2
-
-# SCAN CHAINS
-# The chains are stitched again by clock leaf once the tree stands.
-export SCAN_RESTITCH_TCL = $(ROOT_DIR)/flow/common/scan_restitch.tcl
