@@ -87,9 +87,12 @@ TILE_RTL      ?= $(call design_files,designs/mlse_tile.json)
 TILE_SDC      := constraints/mlse_tile.sdc
 
 TILE_SYNTH_STAMP := $(TILE_DIR)/synth/stamp.$(call hash_of,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(DONT_USE))
+# The tile's outline was frozen with the RTL (doc/plan.rst, RTL freeze): sized
+# then at 62% utilization, and held since.
+TILE_OUTLINE := --outline 70.848 213.840
 TILE_FLOOR_INPUTS := flow/mlse_tile/config.mk flow/mlse_tile/floorplan.tcl flow/mlse_tile/pdn.tcl flow/common/scan_swap.tcl flow/common/fastroute.tcl scripts/floorplan_size.py
-TILE_FLOOR_STAMP := $(TILE_DIR)/floorplan/stamp.$(call hash_of,$(TILE_SYNTH_STAMP) $(TILE_FLOOR_INPUTS))
-TILE_PLACE_STAMP := $(TILE_DIR)/place/stamp.$(call hash_of,$(TILE_FLOOR_STAMP) flow/common/scan_stitch.tcl)
+TILE_FLOOR_STAMP := $(TILE_DIR)/floorplan/stamp.$(call hash_of,$(TILE_SYNTH_STAMP) $(TILE_FLOOR_INPUTS) $(TILE_OUTLINE))
+TILE_PLACE_STAMP := $(TILE_DIR)/place/stamp.$(call hash_of,$(TILE_FLOOR_STAMP) flow/common/scan_stitch.tcl flow/common/port_buffers.tcl)
 
 synth-tile: $(TILE_SYNTH_STAMP)
 place-tile: $(TILE_PLACE_STAMP)
@@ -103,7 +106,7 @@ $(TILE_SYNTH_STAMP): | $(KIT_STAMP)
 
 $(TILE_FLOOR_STAMP): | $(TILE_SYNTH_STAMP)
 	rm -rf $(TILE_DIR)/floorplan $(TILE_DIR)/orfs && mkdir -p $(TILE_DIR)/floorplan $(TILE_RESULTS)
-	$(PYTHON) scripts/floorplan_size.py --level tile --top mlse_tile --netlist $(TILE_DIR)/synth/mlse_tile.v \
+	$(PYTHON) scripts/floorplan_size.py --level tile --top mlse_tile --netlist $(TILE_DIR)/synth/mlse_tile.v $(TILE_OUTLINE) \
 		--lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(MACRO_LEF) --output $(TILE_DIR)/floorplan/size.mk
 	cp $(TILE_DIR)/synth/mlse_tile.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
@@ -220,7 +223,7 @@ TOP_SDC      := constraints/nebo_mlse.sdc
 TOP_SYNTH_STAMP := $(TOP_DIR)/synth/stamp.$(call hash_of,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP))
 TOP_FLOOR_INPUTS := flow/nebo_mlse/config.mk flow/nebo_mlse/floorplan.tcl flow/nebo_mlse/pdn.tcl flow/common/scan_swap.tcl flow/common/fastroute.tcl scripts/floorplan_size.py
 TOP_FLOOR_STAMP := $(TOP_DIR)/floorplan/stamp.$(call hash_of,$(TOP_SYNTH_STAMP) $(TOP_FLOOR_INPUTS))
-TOP_PLACE_STAMP := $(TOP_DIR)/place/stamp.$(call hash_of,$(TOP_FLOOR_STAMP) flow/nebo_mlse/scan_stitch.tcl)
+TOP_PLACE_STAMP := $(TOP_DIR)/place/stamp.$(call hash_of,$(TOP_FLOOR_STAMP) flow/nebo_mlse/scan_stitch.tcl flow/common/port_buffers.tcl)
 
 synth-top: $(TOP_SYNTH_STAMP)
 place-top: $(TOP_PLACE_STAMP)

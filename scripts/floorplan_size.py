@@ -72,6 +72,8 @@ def main():
     parser.add_argument("--north-margin", type=float, default=6.48)
     parser.add_argument("--south-margin", type=float, default=4.32)
     parser.add_argument("--east-pattern", default="u_output")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a tile's frozen die in um; the utilization is then only reported")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -105,13 +107,22 @@ def main():
 
     lines = [f"# {counts['cells']} cells, {counts['flops']} flops, {counts['macros']} macros"]
     if args.level == "tile":
-        core_area = (west_area + east_area + macro_area) / args.utilization
-        core_height = snap_up(math.sqrt(core_area * args.aspect), HEIGHT_GRID)
-        core_width = snap_up(core_area / core_height, WIDTH_GRID)
         margin_x, margin_y = WIDTH_GRID, HEIGHT_GRID / 2
-        die = (core_width + 2 * margin_x, core_height + 2 * margin_y)
+        if args.outline:
+            die = tuple(args.outline)
+            core_width = die[0] - 2 * margin_x
+            core_height = die[1] - 2 * margin_y
+            if core_width <= 0 or core_height <= 0:
+                sys.exit(f"floorplan_size: outline {die[0]} x {die[1]} leaves no core")
+        else:
+            core_area = (west_area + east_area + macro_area) / args.utilization
+            core_height = snap_up(math.sqrt(core_area * args.aspect), HEIGHT_GRID)
+            core_width = snap_up(core_area / core_height, WIDTH_GRID)
+            die = (core_width + 2 * margin_x, core_height + 2 * margin_y)
+        utilization = (west_area + east_area + macro_area) / (core_width * core_height)
         lines += [
             f"# cell area {west_area:.0f} um2, macro area {macro_area:.0f} um2, core {core_width:.3f} x {core_height:.3f} um",
+            f"# {'frozen outline' if args.outline else 'outline sized'} at {100 * utilization:.1f}% utilization",
             f"export DIE_AREA = 0 0 {die[0]:.3f} {die[1]:.3f}",
             f"export CORE_AREA = {margin_x:.3f} {margin_y:.3f} {die[0] - margin_x:.3f} {die[1] - margin_y:.3f}",
         ]

@@ -167,4 +167,7 @@ while {$removed} {
         }
     }
 }
+if {[info exists ::env(PORT_BUFFERS_TCL)]} {
+    source $::env(PORT_BUFFERS_TCL)
+}
 global_connect

@@ -40,6 +40,7 @@ export FASTROUTE_TCL         = $(ROOT_DIR)/flow/common/fastroute.tcl
 export PLACE_DENSITY          = 0.68
 export DONT_BUFFER_PORTS      = 0
 export POST_GLOBAL_PLACE_TCL  = $(ROOT_DIR)/flow/common/scan_stitch.tcl
+export PORT_BUFFERS_TCL      = $(ROOT_DIR)/flow/common/port_buffers.tcl
 export SCAN_CHAINS            = 16
 # The hold margin covers the gaps between the repair's estimate, the routed
 # extraction and sign-off (doc/plan.rst, Hold margin).

@@ -39,6 +39,7 @@ export FASTROUTE_TCL         = $(ROOT_DIR)/flow/common/fastroute.tcl
 # PLACEMENT
 export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PORT_BUFFERS_TCL      = $(ROOT_DIR)/flow/common/port_buffers.tcl
 export SCAN_CHAINS            = 17
 export SCAN_SEPARATE_CLOCK    = reg_clk* 16
 # The hold margin covers the gaps between the repair's estimate, the routed
