@@ -72,3 +72,19 @@ ir-spread: $(TOP_FINAL_STAMP)
 		; status=$$? ; grep "^IR SPREAD" $(IR_DIR)/run.log ; test $$status -eq 0 && test $$(grep -c "^IR SPREAD PASS" $(IR_DIR)/run.log) -eq 2
 
 .PHONY: ir-spread
+
+# REGISTER FILES' CLOCKS
+# Slew and arrival at the register files' clock pins, their clock gates'
+# enable checks, hold into their inputs and setup from their read data, on
+# the routed tile at both corners, each in a session of its own.
+regfile_clocks = TIMING_LIBS="$(2) $(MACRO_LIB)" DB_FILE=$(TILE_RESULTS)/6_final.odb SDC_FILE=$(TILE_SDC) \
+	KIT_DIR=$(KIT_DIR) $(PNR_RUN) scripts/regfile_clocks.tcl > build/regfile_clocks/$(1).rpt 2>&1 \
+	|| { tail -20 build/regfile_clocks/$(1).rpt; exit 1; }
+
+regfile-clocks: $(TILE_FINAL_STAMP)
+	rm -rf build/regfile_clocks && mkdir -p build/regfile_clocks
+	$(call regfile_clocks,slow,$(SS_CELL_LIBS))
+	$(call regfile_clocks,fast,$(call corner_libs,FF))
+	grep -h "^regfile" build/regfile_clocks/slow.rpt build/regfile_clocks/fast.rpt
+
+.PHONY: regfile-clocks

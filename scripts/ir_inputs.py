@@ -1,7 +1,7 @@
 """Prints the tile's power from its sign-off report and the top's drop limit.
 
 With IR_MACRO_MW set, each register file of the tile is taken at that power
-in place of its Liberty power and the limits' macro_mw."""
+in place of its Liberty power and any macro_mw that the limits add to it."""
 import csv
 import json
 import os
@@ -34,10 +34,10 @@ if macro_mw:
         macro_mw = float(macro_mw)
     except ValueError:
         sys.exit(f"IR_MACRO_MW is not a number: {macro_mw}")
+    # Limits that add nothing to the register files' Liberty power have no
+    # power.macro_mw entry for them.
     with open(sys.argv[3], "rb") as file:
-        added = tomllib.load(file).get("power", {}).get("macro_mw", {}).get(MACRO)
-    if added is None:
-        sys.exit(f"no power.macro_mw.{MACRO} in {sys.argv[3]}")
+        added = tomllib.load(file).get("power", {}).get("macro_mw", {}).get(MACRO, 0.0)
 
     instances = Path(sys.argv[1]).parent / "power" / "instances.tsv"
     liberty_mw = 0.0
