@@ -69,3 +69,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# RELEASE 1.1 GOALS
+# The register files' clocks are gated by their port enables, which takes
+# the tile's power at the bench's workload under 80 mW (doc/plan.rst, Power).
+[[goal]]
+figure = "power_mw"
+max = 80

@@ -59,9 +59,11 @@ from = ["u_reg_port_bus.reg_we_q", "u_reg_port_bus.reg_addr_q", "u_reg_port_bus.
 reason = "address, write data and read data are held while the request or acknowledge stands, and captured after its synchronizer"
 
 # POWER
-# Bumps on M9, on every other strap of each rail, each 25 um along it: a bump
-# every 12.5 um across and 25 um along the die for each rail, VSS half a
-# pitch from VDD. The six tiles draw about 0.9 W over 0.11 mm2.
+# Join points of the chip's grid on the top's M9 straps: every other strap of
+# each rail, each 25 um along it, so a join point every 12.5 um across and
+# 25 um along the die for each rail, VSS half a pitch from VDD. The chip's
+# grid must hold the supply at these points within its own share of the drop
+# (doc/integration.rst, Power).
 [power]
 sources.VDD = [
     ["M9", 8.0, 6.25], ["M9", 8.0, 31.25], ["M9", 8.0, 56.25], ["M9", 8.0, 81.25], ["M9", 8.0, 106.25], ["M9", 8.0, 131.25],
@@ -181,6 +183,17 @@ sources.VSS = [
     ["M9", 455.0, 168.75], ["M9", 455.0, 193.75], ["M9", 455.0, 218.75], ["M9", 467.5, 18.75], ["M9", 467.5, 43.75], ["M9", 467.5, 68.75],
     ["M9", 467.5, 93.75], ["M9", 467.5, 118.75], ["M9", 467.5, 143.75], ["M9", 467.5, 168.75], ["M9", 467.5, 193.75], ["M9", 467.5, 218.75],
 ]
+
+# RELEASE 1.1 GOALS
+# The block's power at the bench's workload with the register files' clocks
+# gated (doc/plan.rst, Power), and the latency of release 1.0 held exactly.
+[[goal]]
+figure = "power_mw"
+max = 500
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 140
 
 # SCAN
 # The RTL ties the tiles' scan inputs low and the layout chains them. A tile

@@ -6,9 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 reach the power layers through M7 straps. M8 and M9
-# carry the supply over the whole die and take the bumps on M9, 25 um apart on
-# each rail. The six tiles draw about 0.9 W, so M8 and M9 straps have the
-# layers' largest width of 2 um, 6 um apart.
+# carry the supply over the whole die, and the chip's grid joins the M9
+# straps at points 25 um apart along each rail (doc/integration.rst). The
+# straps were sized for the 0.9 W of release 1.0's estimate, so M8 and M9
+# straps have the layers' largest width of 2 um, 6 um apart.
 # Straps over 1 um wide need 1 um between them on M8 and M9. The M9 straps
 # are the top's supply pins, where the chip's grid joins it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
