@@ -1,18 +1,18 @@
 name,figure,value
 mlse_tile,bench_latency_cycles,140
 mlse_tile,bench_symbols_per_cycle,18
-mlse_tile,cell_area_um2,5982.31
+mlse_tile,cell_area_um2,6191.31
 mlse_tile,core_area_um2,14814.2
 mlse_tile,die_area_um2,15150.1
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,2
-mlse_tile,hold_slack_ns,0.004272
+mlse_tile,hold_slack_ns,0.003993
 mlse_tile,period_ns,0.847
-mlse_tile,power_mw,148.296
-mlse_tile,setup_slack_ns,0.061856
-mlse_tile,synth_cells,33915
-mlse_tile,timed_endpoints,33966
-mlse_tile,wire_length_um,350219
+mlse_tile,power_mw,66.1509
+mlse_tile,setup_slack_ns,0.064006
+mlse_tile,synth_cells,34849
+mlse_tile,timed_endpoints,34030
+mlse_tile,wire_length_um,360013
 nebo_mlse,bench_latency_cycles,140
 nebo_mlse,bench_symbols_per_cycle,18
 nebo_mlse,cell_area_um2,1449.84

@@ -2,22 +2,37 @@
 
 Reads build/signoff/LEVEL/report.json of a whole run and replaces that level's
 rows, keeping the other levels' rows. The sign-off's record check compares a
-later run's figures with this file.
+later run's figures with this file. --allow-not-run names checks that the run
+may have left out, such as drc, which give no recorded figure; the main
+figures must then all be in the report.
 """
 import csv
 import json
 import sys
 
-level = sys.argv[1]
-report_path = f"build/signoff/{level}/report.json"
+import argparse
+
+parser = argparse.ArgumentParser()
+parser.add_argument("level")
+parser.add_argument("--report", help="report.json of the run (default build/signoff/LEVEL/report.json)")
+parser.add_argument("--allow-not-run", default="",
+                    help="checks, with commas between them, that the run may have left out; "
+                         "none of them gives a recorded figure")
+args = parser.parse_args()
+level = args.level
+report_path = args.report or f"build/signoff/{level}/report.json"
+allowed = {name for name in args.allow_not_run.split(",") if name}
 table_path = "runs/signoff.csv"
 
 with open(report_path) as file:
     report = json.load(file)
 if report.get("name") != level:
     sys.exit(f"{report_path} is a run of {report.get('name')}, not {level}")
-if report.get("not_run"):
-    sys.exit(f"{report_path} is not a whole run: {report['not_run']} not run")
+left_out = set(report.get("not_run") or [])
+if left_out - allowed:
+    sys.exit(f"{report_path} is not a whole run: {sorted(left_out - allowed)} not run")
+if left_out:
+    print(f"{report_path} left out {', '.join(sorted(left_out))}, which give no recorded figure")
 
 with open(table_path) as file:
     rows = [row for row in csv.DictReader(file) if row["name"] != level]
@@ -30,6 +45,11 @@ figures = report["figures"]
 for figure in recorded:
     if figure in figures:
         rows.append({"name": level, "figure": figure, "value": f"{float(figures[figure]):.6g}"})
+if left_out:
+    missing = [figure for figure in ("power_mw", "setup_slack_ns", "hold_slack_ns", "cell_area_um2",
+                                     "wire_length_um", "synth_cells") if figure not in figures]
+    if missing:
+        sys.exit(f"{report_path} lacks {', '.join(missing)}, so it cannot stand for a whole run")
 
 rows.sort(key=lambda row: (row["name"], row["figure"]))
 with open(table_path, "w", newline="") as file:
