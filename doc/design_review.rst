@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before design work, by
-working concrete cases through it. The table keeps each fault that was shown, the
+working concrete cases through it, and once more before release 1.1. The table keeps each fault that was shown, the
 fix that the plan now carries, and the run or test that covers it. Bench runs are
 named by their plusargs (``test=...``) in ``tb/nebo_mlse_tb.sv``.
 
@@ -118,3 +118,60 @@ Second review
      - The plan fixes the Gray map, the sign (positive favours 0), the order
        (``b1`` in the upper six bits) and a shift of 4.
      - ``test=snr``
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (:doc:`plan`, section Register-file clock gates) was
+reviewed against the requirements with the released RTL and the register
+file's Liberty view for facts. Function, reset, power-up, scan shift and the
+bank turnaround were worked through and hold: the register file's model and
+its view act only on an edge with the port enable high, and each register
+file is written in 56 of 128 cycles and read in 56. The runs are named in
+``runs/runs.csv`` and described in ``runs/release_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The power goals rest on the limits: with 1.5 mW still added to each
+       register file's Liberty power, a gated tile comes to about 91 mW against
+       the 80 mW goal and the block to about 554 mW against 500 mW.
+     - serious
+     - The specification's limits no longer add 1.5 mW to a register file,
+       whose Liberty power at the workload is above it; the limits were copied
+       before any RTL change.
+     - The power check of both levels on release 1.0's layout under the new
+       limits (``tile-15``, ``top-19``) and on release 1.1 (``tile-19``,
+       ``top-23``), with each register file's power from the report
+   * - R12
+     - One x1 clock gate per register-file clock pin drives the 25 fF pin at
+       291 ps of slew at SS, against the view's 227 ps; the tree builder leaves
+       a one-sink net alone; and the gate's delay, behind which the register
+       files' early clock would be lost, costs about 50 ps of hold on their
+       1,248 inputs a tile.
+     - serious
+     - The x4 gate drives the pin alone (:doc:`plan`, Register-file clock
+       gates). The gates' clock pins leave the clock net before the tree is
+       built and take their clock two levels above the nearest register leaf,
+       where the register files' pins took it before.
+     - The tile's slew, capacitance and hold at FF in its whole sign-off
+       (``tile-19``); ``make regfile-clocks`` for the worst slew at the
+       register files' clock pins and hold into their inputs
+   * - R13
+     - With each register file at its Liberty power and each tile fed at the
+       middle of its straps, the top's drop falls only in proportion to the
+       tiles' power and may stay above its 2.2% share.
+     - minor
+     - The top's drop item may stay open as a fault of the analysis. The own
+       check with the tiles' current spread over their straps, at Liberty
+       power and at 1.5 mW a register file, stands in.
+     - The top's ``ir`` check (``top-23``) and ``make ir-spread`` on the same
+       build, both in ``runs/release_1_1.rst``
+

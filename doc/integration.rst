@@ -260,14 +260,15 @@ timed at SS with 0.63 V. The chip must therefore hold at least
 0.63 + 2 x 0.021 = 0.672 V between ``VDD`` and ``VSS`` at the join points
 under the slow conditions.
 
-Sign-off's own drop check reads 4.33% on ``VDD`` and 4.63% on ``VSS`` on
-``top-15``, at the middle row of tiles 2 and 1. It feeds each tile's current
-into one node of each of the tile's supply pins and so crowds it there
-(``runs/top_ir_drop.rst``), and the item is open as a fault of the analysis.
-With the tiles' current spread over their straps, ``make ir-spread`` on the
-same clone reads 1.396% on ``VDD`` and 1.471% on ``VSS`` in the top, and the
-tile's own sign-off reads 0.60% and 0.56% inside a tile (``tile-13``).
-Added, the two stay below 2.1% on either rail, against the block's 3%.
+Sign-off's own drop check reads 1.93% on ``VDD`` and 2.07% on ``VSS`` in
+release 1.1 (``top-22``), at the middle row of tiles 2 and 1, within the top's
+2.2%, and the tile's own sign-off reads 0.21% on either rail inside a tile
+(``tile-18``). Added, the two stay below 2.3% on either rail, against the
+block's 3%. The check feeds each tile's current into one node of each of the
+tile's supply pins and so crowds it there (``runs/top_ir_drop.rst``); in
+release 1.0, with the tiles at 148.3 mW, it read 4.33% and 4.63%, and the item
+was open as a fault of the analysis. ``make ir-spread`` runs the same grid
+with the tiles' current spread over their straps (``runs/release_1_1.rst``).
 
 In the routed top the 76 M9 straps of each rail are its ``VDD`` and ``VSS``
 pins (``a04985b``), and the abstract that ``make handoff`` writes gives them
@@ -275,14 +276,15 @@ the same way, so a chip flow that joins supplies by pin finds them. Besides
 them each rail has small pin marks of its M1 and M2 rails and M8 straps at
 the east and west edges.
 
-At the workload the block draws 896.5 mW (``top-15``): each tile 148.3 mW
-(``tile-13``) and the top's own logic 6.7 mW. That is about 1.28 A on each
-rail, or 3.7 mA a join point. It is an estimate, at the typical corner,
-with the register files on their typical-only model, whose own power (about
-6.5 mW each at this clock) is counted together with the specification's
-1.5 mW each. The register files are 127.6 mW of a tile's 148.3 mW. With
-each register file at 1.5 mW, as the specification takes it for the drop, a
-tile draws 44.7 mW and the block about 275 mW (``runs/top_ir_drop.rst``).
+At the workload the block draws 403.3 mW in release 1.1 (``top-22``): each
+tile 66.2 mW (``tile-18``) and the top's own logic 6.4 mW. That is about
+0.58 A on each rail, or 1.7 mA a join point. It is an estimate, at the
+typical corner, with the register files on their typical-only model. Each
+register file's clocks are gated by its port enables, and it draws 2.8 to
+2.9 mW at the workload, above the 1.5 mW that the specification takes for
+it; the 16 of a tile draw 45.1 mW. In release 1.0, with ungated clocks, a
+tile drew 124.3 mW under the present limits (``tile-15``) and 148.3 mW under
+the limits of that release, which added 1.5 mW to each register file.
 
 Layers
 ------
@@ -305,17 +307,8 @@ outline every layer is the chip's.
 Open items
 ----------
 
-These stand in ``tb/pending`` and concern the chip:
-
-- ``nebo_mlse:ir``, a fault of the drop analysis. It feeds each tile's
-  current into one node of each M5 supply pin, so a tile's current crowds
-  into the micron of each strap next to the tile's middle row. On
-  ``top-15`` the check reads 4.33% on ``VDD`` and 4.63% on ``VSS``. With the
-  current spread over the straps the same grid reads 1.396% and 1.471%
-  (`Power`_).
-- ``limits:power.macro_mw.fakeregfile_64x64``, the locked power of the
-  register files. It is added to each register file's own Liberty power of
-  6.48 mW, while the specification takes each at 1.5 mW. The power above and
-  both drop figures count the larger value. With 1.5 mW a register file a
-  tile draws 44.7 mW, and the top's drop reads 1.37% on ``VDD`` and 1.51% on
-  ``VSS`` even with each tile fed at its middles (``runs/top_ir_drop.rst``).
+``tb/pending`` is empty in release 1.1. The drop item of release 1.0 is
+closed: with each register file's clocks gated the tiles draw 66.2 mW each,
+and sign-off's drop check of the top passes (`Power`_). The way that check
+feeds a tile's current, at one node of each of its supply pins, is unchanged,
+so its figure for the top stays pessimistic next to ``make ir-spread``.

@@ -281,8 +281,9 @@ both       both       10 ns      shift
 
 ``clk`` and ``reg_clk`` are asynchronous. The modes are ``func`` (``scan_en`` low)
 and ``shift`` (``scan_en`` high). Every flop is a scan flop. Clock gates with their
-test enable on ``scan_en`` gate the capture and reversal buffers and the
-configuration registers. Each tile has 16 chains from its west edge to its east
+test enable on ``scan_en`` gate the capture and reversal buffers, the
+configuration registers and, since release 1.1, each register file's write
+and read clocks; their latches are not scan flops. Each tile has 16 chains from its west edge to its east
 edge. Top chain ``i`` (0 to 15) runs through the top's west flops, tiles 0 to 5 and
 the top's east flops to ``scan_out[i]``, and chain 16 holds the ``reg_clk`` flops.
 
@@ -316,8 +317,83 @@ with a margin just under zero, and misses left after detailed routing are
 mended by the ECO stage on the routed database.
 
 The register files need 50 ps of hold on every input at every corner, while
-their input paths keep over 300 ps of setup slack at SS. Their clock buffers
-are therefore driven two levels above the nearest register leaf of the tree.
+their input paths keep over 250 ps of setup slack at SS. Since release 1.1
+each register file's clock pins sit behind its two clock gates, and the
+gates' clock pins take their clock two levels above the nearest register
+leaf of the tree (section Register-file clock gates).
+
+Register-file clock gates
+-------------------------
+
+Release 1.0 put a tile at 148.3 mW at the bench's workload (``tile-13``), of
+which its 16 register files took 127.6 mW: 103.6 mW from their Liberty view
+and 24 mW that the limits then added. Under the present limits, which add
+nothing, the same layout reads 124.3 mW a tile, each register file 6.48 mW,
+6.34 mW of it internal power (``tile-15``). The view charges 1.345 pJ to
+every edge, rising and falling, of ``wclk`` and of ``rclk``, so a register
+file whose clocks run every cycle draws 2 x 1.345 pJ x 1.181 GHz = 3.18 mW a
+port whether it is accessed or not. Each register file is written in 56 of the
+128 cycles of a frame and read in 56 (section Engine), so gating each port's
+clock by that port's enable leaves 56/128 of that power.
+
+Each register file's wrapper (``rtl/lib/mlse_sram_64x64.sv``) therefore has
+two clock gates: one on ``wclk`` enabled by the write enable and one on
+``rclk`` enabled by the read enable, both with ``scan_en`` as the test
+enable, so that the clock runs in shift as before. The register file acts
+only on an edge with the port enable high, in its model and its view, so the
+stored words and the read data are those of the ungated clock, cycle for
+cycle. The gates' latches are not scan flops.
+
+The gate drives the register file's 25 fF clock pin alone, and the
+clock-tree builder leaves a net with one sink unbuffered. The gate's SS
+Liberty tables, at 20 ps of input slew, give this output slew and delay:
+
+==========  ==================  ==================  ==================  ==========
+Gate        slew, 23 fF         slew, 46 fF         delay, 23 fF        area
+==========  ==================  ==================  ==================  ==========
+``ICGx1``   268 ps              533 ps              131 ps              0.262 um2
+``ICGx2``   136 ps              270 ps              76 ps               0.277 um2
+``ICGx3``   93 ps               182 ps              59 ps               0.292 um2
+``ICGx4``   72 ps               138 ps              52 ps               0.306 um2
+``ICGx5``   60 ps               114 ps              49 ps               0.321 um2
+==========  ==================  ==================  ==================  ==========
+
+With the pin and a few femtofarads of wire the x1 gate is far over the view's
+227 ps limit. The x4 gate is the smallest that keeps the slew under half the
+limit with room for a slower input edge, and its delay is within a few
+picoseconds of the larger gates'. Its 32 copies add 9.8 um2 a tile. A buffer
+after an x1 gate would add a cell and its delay to every register-file clock.
+
+The advance that the register files' clock pins had before, two levels above
+the nearest register leaf, now serves the gates' clock pins: the gates' clock
+pins leave the clock net before the tree is built, and each register file's
+pair of gates gets a leaf buffer of its own from that branch afterwards
+(``flow/common/pre_clock_tree.tcl`` and ``post_clock_tree.tcl``). Hold at FF
+on the register files' inputs decides whether gate and advance are enough.
+On the routed tile of release 1.1 (``make regfile-clocks``, ``tile-18``):
+
+==========================================  ==============  ==============
+Figure                                      Release 1.0     Release 1.1
+==========================================  ==============  ==============
+Worst slew at a register-file clock pin, SS  67.4 ps         73.2 ps
+Register files' clock arrival, SS           267 to 299 ps   303 to 327 ps
+Registers' mean clock arrival, SS           312.9 ps        318.0 ps
+Worst hold into a register file, FF         +14.9 ps        +13.5 ps
+Worst setup into a register file, SS        +275.4 ps       +262.5 ps
+Worst setup from read data, SS              +436.3 ps       +406.7 ps
+Worst setup of a gate's enable, SS          none            +236.5 ps
+==========================================  ==============  ==============
+
+The release 1.0 column is the same report on that release's routed tile.
+The register files' clock now arrives later relative to the registers than
+before, by the gate's delay less the lighter load on the leaf buffer, and
+hold into their inputs keeps its margin through the repair. The enable of a
+gate comes from the engine's registers through one gate of logic and has
+over 230 ps to spare at SS, against a clock that reaches the gate before
+the registers' leaves.
+
+At the workload a gated register file draws about 2.9 mW and a tile 66 mW,
+estimates on the register file's typical-only view (``tile-18``).
 
 Floorplan
 ---------
@@ -357,12 +433,12 @@ die is narrower than the 515 um first planned.
   straps, 6 um apart, with M6 straps every 3.24 um over the tiles to take the
   tiles' M5 straps.
 - The static IR-drop limit of 3% is shared as 2.2% for the top and 0.8% for a
-  tile, with each macro at 1.5 mW. A tile draws about 150 mW (the sign-off's
-  estimate from the workload run), so the six tiles draw about 0.9 W over
-  0.11 mm2, 1.3 A on each rail. That estimate counts each register file at
-  its view's own 6.5 mW and adds the 1.5 mW of the locked limits on top. With
-  each register file at 1.5 mW, as the limit is stated here, a tile draws
-  about 45 mW (``runs/top_ir_drop.rst``).
+  tile, with each macro at 1.5 mW or more. In release 1.1 a tile draws
+  66.2 mW (the sign-off's estimate from the workload run, ``tile-18``), each
+  register file at its Liberty power of about 2.8 mW with its clocks gated,
+  so the six tiles draw about 0.4 W over 0.11 mm2, 0.58 A on each rail. The
+  grid was sized for release 1.0, whose tiles drew 148.3 mW each with
+  ungated register-file clocks and 1.5 mW added to each register file.
 - The top's drop is judged with ideal supplies on its M9 straps every 12.5 um
   across and 25 um along the die for each rail (342 points a rail). They stand
   for the chip's own grid, which must join every second M9 strap of each rail
@@ -424,6 +500,9 @@ RTL freeze
 
 The RTL was frozen at commit ``6722cd5``. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message.
+Release 1.1 changed the register files' wrapper and the engine's connection
+to it (``ac7af71``), for the power report of ``tile-13`` (section
+Register-file clock gates), and kept the tile's frozen outline.
 The routed sizes at the freeze come from the whole sign-off runs recorded in
 ``runs/signoff.csv``.
 

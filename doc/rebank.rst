@@ -94,13 +94,14 @@ layout (``tile-12`` in ``runs/runs.csv``). Sign-off's own timing of that
 layout reads +61.9 ps and +4.3 ps (``runs/final_signoff.rst``). We did not
 trace the difference, which lies on the tile's port paths.
 
-The register files take their clock two tree levels above their register
-leaf (``CLOCK_MACRO_ADVANCE`` in ``flow/mlse_tile/clock_tree.mk``), which
-cuts the hold buffers on their inputs. Their clock therefore arrives about
-30 ps before that of the registers around them at SS. The read data gains
-that time, and so does the hold of their inputs, while the setup of their
-inputs loses it. The arrivals of the same sessions, from the earliest early
-to the latest late arrival, with the mean midway between the two:
+In release 1.0 the register files took their clock two tree levels above
+their register leaf (``CLOCK_MACRO_ADVANCE`` in
+``flow/mlse_tile/clock_tree.mk``), which cut the hold buffers on their
+inputs. Their clock therefore arrived about 30 ps before that of the
+registers around them at SS. The read data gained that time, and so did the
+hold of their inputs, while the setup of their inputs lost it. The arrivals
+of the same sessions, from the earliest early to the latest late arrival,
+with the mean midway between the two:
 
 ==========================  ==============  ==========  ==============  ==========
 Clock pins                  SS range (ps)   SS mean     FF range (ps)   FF mean
@@ -127,6 +128,17 @@ buffers and inverters:
 
 The read data path is one ``AO32x1`` after the macro's 239.8 ps from clock
 to output, which includes the 10% derate.
+
+Since release 1.1 each register file's ``wclk`` and ``rclk`` pass clock gates
+of their own, enabled by the write and the read enable of the pair, and the
+advance serves the gates' clock pins (:doc:`plan`, section Register-file
+clock gates). With the gate's delay the register files' clock arrives at
+303 to 327 ps at SS on the routed tile, about the registers' mean of 318 ps,
+where it came about 30 ps before that mean in release 1.0. The read data path keeps over 400 ps of slack at SS and hold into
+the register files' inputs +13.5 ps at FF (``make regfile-clocks`` on
+``tile-18``). Both macros of a pair still share the address and the enables,
+and now also their two gated clocks' enables, so a word is still written and
+read whole.
 
 Write-to-read spacing
 ---------------------

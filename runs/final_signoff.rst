@@ -31,7 +31,7 @@ on after a failing step. The layout sources are those of ``dc2e4f7``.
 With the top at SIGNOFF OPEN, which the sign-off command ends with exit code
 0, the target printed that every step had passed. ``make signoff`` now reads
 both verdicts at the end and fails unless both say PASS (``16f679b``). The
-reports are ``runs/signoff_mlse_tile.txt`` and ``runs/signoff_nebo_mlse.txt``.
+reports are ``runs/signoff_mlse_tile_1_0.txt`` and ``runs/signoff_nebo_mlse_1_0.txt``.
 
 CI's ``.ci/run`` on a clean clone of ``b5f466e``, with an empty home folder
 and at the lowest priority beside this run, passed 20 of 20 steps in 3,625 s.
@@ -54,7 +54,7 @@ the top's whole run was still going:
 These are the results of the release runs on ``dc2e4f7`` below. Under the
 release bars the top's open drop item fails, and everything else passed,
 ``record`` among them, and the top's ``drc`` took 6,132 s. The reports are
-``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``. ``make handoff`` then wrote both levels'
+``runs/release_mlse_tile_1_0.txt`` and ``runs/release_nebo_mlse_1_0.txt``. ``make handoff`` then wrote both levels'
 views in the same clone, and the check of the top's GDS found the tile's
 layout placed six times.
 
@@ -145,5 +145,5 @@ read the tile's run of ``make signoff``:
 Under the release bars an open item fails, so the top's drop item, open under
 its ``tool:`` row, fails there. Every other check passed, ``record`` among
 them, and the top's ``drc`` took 5,419 s on five jobs. The files
-``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt`` held these
+``runs/release_mlse_tile_1_0.txt`` and ``runs/release_nebo_mlse_1_0.txt`` held these
 reports until the runs on ``4987731`` replaced them.

@@ -474,3 +474,43 @@ In the twelve scratch runs ``u_bank0_low`` was read with pair 1 selected
 
 Not run: gate-level simulation of any fault, and the tile's bench on the
 routed netlist, which the sign-off's gate simulation does not take.
+
+Release 1.1: the register files' clock gates
+---------------------------------------------
+
+The tile's whole sign-off on the gated layout (``tile-18``, ``5643405``'s
+sources, eight cores) drew its mutants from the RTL with the 32 new gates and
+passed both bars:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1362 s
+     all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+     control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+     note: survivor 16 (all): rtl/lib/mlse_sram_64x64.sv:36: g_engine[0].u_engine.u_capture.u_capture_gate.test_enable
+       stuck at 1 at pin SE of g_engine[1].u_engine.u_memory.u_bank0_low.u_read_gate
+
+Survivors 8, 102 and 107 are those of release 1.0, proved above. Survivor
+16 is new, and the bench, locked for this release, was not changed for it.
+
+Read gate held open (16)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault holds the test enable of one register file's read gate at 1, so
+that gate passes every edge of ``clk`` to the register file's ``rclk``, as
+before release 1.1. Nothing of it reaches the ports:
+
+- The register file reads only on an edge of ``rclk`` with ``ren_in`` high,
+  in its model (``rtl/models/fakeregfile_64x64.sv``) and in its Liberty view.
+  ``ren_in`` is the same read enable that enables the gate, so with the fault
+  ``rdata_out`` is loaded on the same edges, from the same words, as without
+  it, and holds between them.
+- The gate's clock reaches nothing but that register file's ``rclk``, and
+  the test enable of the other gates is not changed.
+
+Only the register file's clock-pin power changes: about 1.8 mW more at the
+workload, from 72 more clock cycles in every 128, each with two edges of
+1.345 pJ. The tile's
+power goal of 80 mW leaves room for that, so no check of this release can
+tell the mutant from the design. A bench that counted ``rclk`` edges would
+need to reach inside the tile, which the sign-off's bench may not do.

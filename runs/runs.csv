@@ -31,3 +31,11 @@ top-16,nebo_mlse,dc2e4f7,ir check again on the layout of top-15,not timed,not ti
 top-17,nebo_mlse,dc2e4f7,own drop check with each register file at 1.5 mW on the layout of top-15,not timed,not timed,not timed,0,not checked,not measured,top_ir_drop.rst
 tile-14,mlse_tile,4987731,whole sign-off passed,61.9,0.0,4.3,0,0,9728,final_signoff.rst
 top-18,nebo_mlse,4987731,whole sign-off with ir open,64.1,0.0,3.7,0,0,92350,final_signoff.rst
+tile-15,mlse_tile,dc2e4f7,power and ir on the layout of tile-13 under the new limits,not timed,not timed,not timed,0,not checked,not measured,release_1_1.rst
+top-19,nebo_mlse,dc2e4f7,power and ir on the layout of top-15 under the new limits with ir open,not timed,not timed,not timed,0,not checked,not measured,release_1_1.rst
+top-20,nebo_mlse,dc2e4f7,own drop check on the layout of top-15 with the tiles of tile-15,not timed,not timed,not timed,0,not checked,not measured,release_1_1.rst
+tile-16,mlse_tile,4b5fd33,first gated layout whole sign-off failed electrical goals and record,58.5,0.0,6.4,0,0,9928,release_1_1.rst
+tile-17,mlse_tile,4b5fd33,frozen outline and port buffers given back after global placement; sign-off stopped after electrical failed,57.9,0.0,1.5,0,not checked,not measured,release_1_1.rst
+top-21,nebo_mlse,4b5fd33,routed on the tile of tile-17 and timed by the flow alone,41.2,0.0,5.6,0,not checked,not measured,release_1_1.rst
+tile-18,mlse_tile,5643405,whole sign-off passed but record,64.0,0.0,4.0,0,0,9937,release_1_1.rst
+top-22,nebo_mlse,5643405,sign-off without drc lvs mutants gatesim and proofs passed but record,20.2,0.0,3.6,0,not checked,92275,release_1_1.rst
