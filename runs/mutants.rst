@@ -514,3 +514,34 @@ workload, from 72 more clock cycles in every 128, each with two edges of
 power goal of 80 mW leaves room for that, so no check of this release can
 tell the mutant from the design. A bench that counted ``rclk`` edges would
 need to reach inside the tile, which the sign-off's bench may not do.
+
+Another draw under --seed 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the layout of release 1.1, ``signoff run ... --only drc,mutants --seed 2``
+ran at each level, each in its own output folder, on a build equal to that of
+the clean run (``runs/final_signoff.rst``). The tile's draw caught every
+mutant, 30 of 30 and 20 of 20 in control logic, by the block's own bench
+alone as well. The top's draw passed both bars with three survivors:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1020 s
+     all: 28 of 30 caught; control: 19 of 20 caught
+     note: survivors were not tried for differences that no output uses: yosys exited with -9
+     note: survivor 13 (all): rtl/tile/mlse_tile.sv:114: g_tile[1].u_tile.history_valid stuck at 1
+     note: survivor 19 (all): rtl/top/mlse_frame_counter.sv:19: bit 4 of the value after 'count <= '0;' stuck at 1,
+       in the logic of u_frame_counter.count (Yosys's $mux, pin Y, bit 4 of 6)
+     note: survivor 101 (control): rtl/tile/mlse_capture_buffer.sv:99: g_tile[2].u_tile.g_engine[3].u_engine.u_control.fill_long
+       stuck at 1 in 'fill_write & fill_long', in the logic of g_tile[2].u_tile.g_engine[3].u_engine.u_capture.fill_entry
+
+The check's own search for differences that no output uses did not run (its
+proof step ended on signal 9). The three survivors were not analysed and have no
+proof here. A reading of survivor 19: the counter starts at 16 in place of 0
+after a core reset, which moves the frame by 16 cycles, one engine's step, so
+the windows keep their boundaries and another engine takes each; whether the
+first windows after a reset come out equal was not worked through. Survivor
+13 lets tile 1 take its neighbour's warm-up history as valid from the first
+cycle after a reset, and 101 fills the early trailing entries on a short fill
+too. The bench is locked for this release, so no test was added for any of
+them; they stand among the known limits.
