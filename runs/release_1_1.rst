@@ -118,7 +118,7 @@ Cell area, routed (top's own)                      1,450 um2       1,374 um2
 Setup, worst at SS                                 +64.1 ps        +20.2 ps
 Hold, worst at FF                                  +3.7 ps         +3.6 ps
 Drop, sign-off (``VDD`` / ``VSS``)                 3.631 / 3.882%  1.933 / 2.066%
-Drop, ``make ir-spread`` (``VDD`` / ``VSS``)       1.391 / 1.454%  see below
+Drop, ``make ir-spread`` (``VDD`` / ``VSS``)       1.391 / 1.454%  1.389 / 1.175%
 Die                                                107,622 um2     107,622 um2
 =================================================  ==============  ==============
 
@@ -157,6 +157,18 @@ The worst of them, with the register file's 50 ps hold time:
 
 Failed or not checked
 ---------------------
+
+- The clean ``make signoff`` (``runs/final_signoff.rst``) passed the tile
+  and failed the top on its mutant check alone: the check's proof step was
+  killed for memory, so 25 of 30 counted as caught against 85%. The top's
+  release run on the same build completed it and caught all 30. The block
+  is therefore not signed off by one clean run.
+- ``make ir-spread`` on release 1.1's layout ran at the register files'
+  Liberty power only (``top-23``); the run with each register file at
+  1.5 mW was made on release 1.0's layout (``top-20``), since the top's own
+  check now passes and nothing stands in for it.
+- The seed-2 draw of the top's ``drc`` was stopped after 72 of its 221
+  windows and not judged.
 
 - Survivor 16 of the tile's mutant check, the read gate of one register file
   held open, changes no port and no check of this release sees it

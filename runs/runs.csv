@@ -39,3 +39,7 @@ tile-17,mlse_tile,4b5fd33,frozen outline and port buffers given back after globa
 top-21,nebo_mlse,4b5fd33,routed on the tile of tile-17 and timed by the flow alone,41.2,0.0,5.6,0,not checked,not measured,release_1_1.rst
 tile-18,mlse_tile,5643405,whole sign-off passed but record,64.0,0.0,4.0,0,0,9937,release_1_1.rst
 top-22,nebo_mlse,5643405,sign-off without drc lvs mutants gatesim and proofs passed but record,20.2,0.0,3.6,0,not checked,92275,release_1_1.rst
+tile-19,mlse_tile,04841e3,whole sign-off passed in make signoff from a clean checkout,64.0,0.0,4.0,0,0,9937,final_signoff.rst
+top-23,nebo_mlse,04841e3,whole sign-off in make signoff from a clean checkout failed mutants when its proof step ran out of memory,20.2,0.0,3.6,0,0,92275,final_signoff.rst
+tile-20,mlse_tile,04841e3,drc and mutants under --seed 2 on the layout of tile-19,not timed,not timed,not timed,0,0,not measured,final_signoff.rst
+top-24,nebo_mlse,04841e3,mutants under --seed 2 on the layout of top-23; drc stopped after 72 of 221 windows,not timed,not timed,not timed,0,not checked,not measured,final_signoff.rst
