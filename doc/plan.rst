@@ -372,17 +372,17 @@ pair of gates gets a leaf buffer of its own from that branch afterwards
 on the register files' inputs decides whether gate and advance are enough.
 On the routed tile of release 1.1 (``make regfile-clocks``, ``tile-18``):
 
-==========================================  ==============  ==============
-Figure                                      Release 1.0     Release 1.1
-==========================================  ==============  ==============
-Worst slew at a register-file clock pin, SS  67.4 ps         73.2 ps
-Register files' clock arrival, SS           267 to 299 ps   303 to 327 ps
-Registers' mean clock arrival, SS           312.9 ps        318.0 ps
-Worst hold into a register file, FF         +14.9 ps        +13.5 ps
-Worst setup into a register file, SS        +275.4 ps       +262.5 ps
-Worst setup from read data, SS              +436.3 ps       +406.7 ps
-Worst setup of a gate's enable, SS          none            +236.5 ps
-==========================================  ==============  ==============
+==============================================  ==============  ==============
+Figure                                          Release 1.0     Release 1.1
+==============================================  ==============  ==============
+Worst slew at a register-file clock pin, SS     67.4 ps         73.2 ps
+Register files' clock arrival, SS               267 to 299 ps   303 to 327 ps
+Registers' mean clock arrival, SS               312.9 ps        318.0 ps
+Worst hold into a register file, FF             +14.9 ps        +13.5 ps
+Worst setup into a register file, SS            +275.4 ps       +262.5 ps
+Worst setup from read data, SS                  +436.3 ps       +406.7 ps
+Worst setup of a gate's enable, SS              none            +236.5 ps
+==============================================  ==============  ==============
 
 The release 1.0 column is the same report on that release's routed tile.
 The register files' clock now arrives later relative to the registers than

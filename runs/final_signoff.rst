@@ -1,8 +1,101 @@
 Whole sign-off from a clean checkout
 ====================================
 
+Release 1.1: run on 04841e3
+---------------------------
+
+``make signoff JOBS=8 THREADS=8`` ran on a fresh clone of ``04841e3``. The
+clone had first built both levels from ``b5c9f87``, whose build inputs have
+the same content, and its DEF, netlists and timing views came out equal bit
+for bit to those of ``tile-18`` and ``top-22``; the stamps, named by the
+content of their inputs, let ``make signoff`` go straight to the sign-off.
+Release runs of both levels, ``make handoff`` and, at first, the draw under
+``--seed 2`` of the top's ``drc`` shared the machine with it. The pictures
+``runs/nebo_mlse_final.png`` and ``runs/mlse_tile_final.png`` are drawn from
+this layout (``make picture-top-final picture-tile-final``, scaled down).
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL nebo_mlse (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+   NOT SIGNED OFF:nebo_mlse
+
+- Every figure of the tile equalled ``tile-18``'s, and its ``record`` check
+  passed (``tile-19``).
+- The top's mutant check failed: 25 of 30 caught against the bar of 85%.
+  Its proof step, which takes out mutants that no output can see, was
+  killed by the kernel's out-of-memory killer while three sign-off runs held
+  some 20 GB between them, so every mutant it would have judged counted as a
+  survivor:
+
+  .. code-block:: text
+
+     FAIL  mutants      1 of 2 items passed, 2402 s
+       fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+       note: survivors were not tried for differences that no output uses: yosys exited with -9:
+         7. Executing OPT_EXPR pass (perform const folding).
+     Out of memory: Killed process 16362 (yosys.bin) total-vm:8289452kB, anon-rss:6940524kB
+
+  The top's release run on the same build drew the same mutants, and with
+  the proof step complete it caught all 30 (7 others proved equivalent and
+  one set aside and redrawn) and 18 of 20 in control logic, with release
+  1.0's survivors 98 and 100 (``runs/mutants.rst``). The failed run was not
+  repeated alone on the machine in this session.
+- The top's other 28 checks passed, ``record`` among them, so every figure
+  equalled ``top-22``'s. Its ``drc`` passed in 4,102 s on 221 of the die's
+  1,104 windows, and its ``ir`` read 1.9327% on ``VDD`` and 2.0659% on
+  ``VSS`` (``top-23``).
+- The own checks all passed in the same run: ``make tests``, ``checks``,
+  ``scan-tile`` (16 chains), ``scan-top`` (17 chains), ``flat-timing``
+  (worst flat hold 3.7 ps at FF, at the inputs; the abstract and flat views
+  within 1.3 ps of each other) and ``ir-spread`` (1.389% on ``VDD`` and
+  1.175% on ``VSS``). The whole target took 111.5 minutes and ended with
+  ``NOT SIGNED OFF:nebo_mlse``.
+- The reports are ``runs/signoff_mlse_tile.txt`` and
+  ``runs/signoff_nebo_mlse.txt``. ``make handoff`` wrote both levels' views
+  in the same clone.
+
+Release runs on 04841e3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at each level on the same build, each in its
+own output folder, the top's on five cores and the tile's on two, while the
+top's whole run was going:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nebo_mlse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both passed. The top's mutant check drew the same mutants as the whole run
+above and completed its proof step: all 30 caught, with 7 others proved
+equivalent and one set aside by rule and redrawn (a test enable stuck at 0,
+which only scan mode sees), and 18 of 20 in control logic with release 1.0's
+survivors 98 and 100. Its ``drc`` passed in 5,806 s on the same 221 windows,
+and its ``record`` check passed. The tile's run passed its ``drc`` on 36 of
+176 windows and its mutant check by the block's own bench. The reports are
+``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
+
+Draws under --seed 2
+~~~~~~~~~~~~~~~~~~~~
+
+On a build equal to this one (the same DEF, netlists and views), each level's
+``drc`` and ``mutants`` ran once more under ``--seed 2``, each in its own
+output folder:
+
+- Tile: ``drc`` passed on another 36 of its 176 windows; ``mutants`` caught
+  30 of 30 and 20 of 20 in control logic.
+- Top: ``mutants`` passed, 28 of 30 and 19 of 20, with survivors 13, 19 and
+  101 (``runs/mutants.rst``). Its ``drc`` was stopped after 72 of the 221
+  windows of that draw had run, to give the memory to the runs above, and
+  was not judged.
+
+Release 1.0
+-----------
+
+
 Run on 4987731
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff JOBS=8 THREADS=8`` ran on a fresh clone of ``4987731`` with an
 empty build folder, in 129 minutes while other runs shared the machine. This
@@ -40,7 +133,7 @@ signoff`` and the own drop check, alone on the machine: 20 of 20 steps in
 2,708 s.
 
 Release runs on 4987731
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run --release`` then ran at each level on the same build, each in
 its own output folder, the top's on five cores and the tile's on two, while
@@ -59,7 +152,7 @@ views in the same clone, and the check of the top's GDS found the tile's
 layout placed six times.
 
 Run on dc2e4f7
---------------
+~~~~~~~~~~~~~~
 
 ``make signoff JOBS=8 THREADS=8`` ran on a fresh clone of ``dc2e4f7`` with an
 empty build folder. It rebuilt both levels to GDS, ECO stages included, and
@@ -126,11 +219,11 @@ The hold between neighbouring tiles in the flat view fell from 52 to 58 ps to
 28 to 39 ps at FF, as the split hold budget of the chain ports intends
 (``doc/plan_budgets.rst``).
 
-The pictures ``runs/nebo_mlse_final.png`` and ``runs/mlse_tile_final.png`` come
-from this build (``make picture-top-final picture-tile-final``, scaled down).
+The pictures ``runs/nebo_mlse_final.png`` and ``runs/mlse_tile_final.png``
+came from this build until release 1.1, whose build now draws them.
 
 Release runs on dc2e4f7
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 ``signoff run --release`` ran at each level on the same build after
 ``runs/signoff.csv`` had been written from the clean run (``c3682ad``), each
