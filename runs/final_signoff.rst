@@ -76,6 +76,10 @@ and its ``record`` check passed. The tile's run passed its ``drc`` on 36 of
 176 windows and its mutant check by the block's own bench. The reports are
 ``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
 
+CI's ``.ci/run`` on a clean clone of ``afca444``, with an empty home folder,
+passed 20 of 20 steps in 2,652 s while the release runs were ending; the
+commits after it change records and documents only.
+
 Draws under --seed 2
 ~~~~~~~~~~~~~~~~~~~~
 
