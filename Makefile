@@ -12,6 +12,7 @@ help:
 	@echo "make bench         sign-off's lock, design, bench and coverage checks at both levels"
 	@echo "make mutants       sign-off's mutant check on the top's bench"
 	@echo "make tests         the project's own simulations (engine counts, four-state reset)"
+	@echo "make survivors     the design against each mutant survivor's patch, every LLR word compared"
 	@echo "make place         both levels synthesized and placed"
 	@echo "make route         both levels routed to GDS"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff"

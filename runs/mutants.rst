@@ -536,12 +536,59 @@ alone as well. The top's draw passed both bars with three survivors:
        stuck at 1 in 'fill_write & fill_long', in the logic of g_tile[2].u_tile.g_engine[3].u_engine.u_capture.fill_entry
 
 The check's own search for differences that no output uses did not run (its
-proof step ended on signal 9). The three survivors were not analysed and have no
-proof here. A reading of survivor 19: the counter starts at 16 in place of 0
-after a core reset, which moves the frame by 16 cycles, one engine's step, so
-the windows keep their boundaries and another engine takes each; whether the
-first windows after a reset come out equal was not worked through. Survivor
-13 lets tile 1 take its neighbour's warm-up history as valid from the first
-cycle after a reset, and 101 fills the early trailing entries on a short fill
-too. The bench is locked for this release, so no test was added for any of
-them; they stand among the known limits.
+proof step ended on signal 9), so none of the three has a proof from the
+check. We worked each through the RTL, and ``make survivors`` ran the bench's
+eleven runs on the design and on a copy of the RTL with each survivor written
+in (``tests/cases/survivor_*.patch``), printing every LLR word that leaves the
+block with its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Patch
+     - LLR words differing, all runs
+   * - survivor 13
+     - ``survivor_13_history_valid.patch``
+     - 0 of 22,395
+   * - survivor 19
+     - ``survivor_19_frame_wrap.patch``
+     - 0 of 22,395
+   * - survivor 101
+     - ``survivor_101_fill_long.patch``
+     - 0 of 22,395
+   * - caught mutant 2 (control)
+     - ``caught_2_filter_bit.patch``
+     - 8,257 of 22,395, every run failing
+
+The control is the seed-2 draw's mutant 2, a filter output bit stuck at 1,
+which the check caught. The script fails when the control shows no
+differing word; given a control that changes only a comment in its place
+(``PATCHES`` set to that patch), it failed with "no word differs, so the
+comparison is blind".
+
+Survivor 19 is equivalent from a core reset. With bit 4 of the counter's next
+value stuck at 1, the top's frame counter runs 0, 17 to 31, 48 to 63, 16 and
+on, and never returns to 0, so ``frame_start`` is high only in the first
+cycle after the reset. Each tile's ``frame_cycle`` is six bits wide and
+counts modulo 64, the frame's length, so every later marker of the design
+only clears a counter that wraps to 0 in the same cycle. The start flags
+compare ``frame_cycle + 1`` in six bits and see the same values either way.
+
+Survivor 101 is equivalent from a reset of the tile. Tile 2 starts its
+windows at lane 6, so ``start_lane_0`` is low and the engine control loads
+``fill_long`` with 1 at every burst end. A fill is written only while
+``fill_pending`` is set, which the reset clears and only a burst end sets, so
+``fill_long`` is 1 whenever ``fill_write`` is. The same holds in tile 5.
+
+Survivor 13 is not equivalent. It marks tile 1's leading warm-up entries as
+accepted samples when they come from the history, which happens when the
+first body cycle of a tile-1 window is not accepted. Where no cycle has been
+accepted since the core reset, the plan's section *Capture and warm-up* wants
+those entries empty, and the mutant fills them with samples from before the
+reset. A probe added to a scratch copy of the capture buffer, and not kept,
+saw that case 12 times in ``test=core_reset``, yet no LLR word differs: in
+those windows the first body entries are empty too, and the forward metrics
+that the stale warm-up changes did not change any LLR at that run's channel.
+This was not traced further. The bench is locked for this release, so no run
+was added for it; it stands among the known limits of the bench.

@@ -12,4 +12,8 @@ test-xprop:
 
 tests: test-e5 test-e3 test-xprop
 
-.PHONY: test-e5 test-e3 test-xprop tests
+# The mutant check's survivors, compared word by word with the design
+survivors:
+	tests/run_survivors.sh
+
+.PHONY: test-e5 test-e3 test-xprop tests survivors
