@@ -15,14 +15,15 @@ needs to place, connect, time and power the block. ``make handoff`` writes
 its views into ``build/handoff``: GDS, abstract LEF, timing models at SS,
 TT and FF, netlist, SPEF, and the SDC of each mode.
 
-The block is **not signed off**. Its whole sign-off on ``dc2e4f7`` passes
-the tile and leaves one item of the top open, the static drop, as a fault of
-the drop analysis (see `Open items`_). The top's run also failed its record
-check against the figures of an older layout, and ``runs/signoff.csv`` was
-written again from it. Figures come from the runs named beside them. The
-layout figures come from the clean clone of ``dc2e4f7`` that sign-off ran
-on (``tile-13`` and ``top-15``, ``runs/final_signoff.rst``) unless another
-run is named.
+The block is signed off in release 1.1. One ``make signoff`` from a clean
+checkout of ``3379e27`` gave SIGNOFF PASS at both levels, and every own
+check passed (``tile-21`` and ``top-25``, ``runs/final_signoff.rst``).
+Figures come from the runs named beside them. The outline and pins are
+those of release 1.0 and are unchanged. The clock figures below come from
+release 1.0's clean clone of ``dc2e4f7`` (``tile-13`` and ``top-15``); release
+1.1 moved the register files' clocks behind their gates, and its figures
+for them are in *Nebo-MLSE design plan*, section *Register-file clock
+gates*. The other clock figures were not read again on release 1.1.
 
 Outline
 -------
@@ -105,8 +106,8 @@ Path                                                     SS (ps)           FF (p
 
 At SS the mean arrival, midway between early and late, is 396.1 to 400.1 ps
 at the flops of the six tiles and 420.3 ps at the top's own registers. The
-register files take their clock two tree levels above their register leaf
-(``flow/mlse_tile/clock_tree.mk``), so their mean is about 26 ps earlier,
+register files took their clock two tree levels above their register leaf
+in release 1.0, so their mean was about 26 ps earlier,
 370.2 to 374.2 ps. The register files' clock pins are loaded as their
 typical-only model states, so their figures are estimates. The tree builder delays the top's registers to meet
 the tiles' registers, which it sees through the tiles' timing views.

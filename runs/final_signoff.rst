@@ -1,8 +1,81 @@
 Whole sign-off from a clean checkout
 ====================================
 
-Release 1.1: run on 04841e3
+Release 1.1: run on 3379e27
 ---------------------------
+
+``make signoff JOBS=8 THREADS=8`` ran on a fresh clone of ``3379e27`` with an
+empty build folder. It rebuilt both levels from synthesis, signed both off
+and ran every own check, in 7,088 s (118.1 minutes). No other sign-off run
+shared the machine until the top's mutant check had passed; ``make
+survivors`` ran beside the tile's sign-off, and the tile's release run
+beside the top's ``drc``.
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nebo_mlse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNED OFF: both levels passed, and every own check
+
+- The layout sources are those of ``04841e3`` and ``b5c9f87``, and every
+  figure that ``scripts/record_figures.py`` writes came out equal to
+  ``tile-19`` and ``top-23``: both ``record`` checks passed
+  (``tile-21``, ``top-25``).
+- Tile: setup +64.0 ps, hold +4.0 ps, 66.15 mW, drop 0.214% and 0.206%,
+  ``drc`` on 36 of 176 windows in 1,570 s. Its mutant check caught 28 of 30
+  (2 others proved equivalent) and 18 of 20 in control logic, with
+  survivors 8 and 16 (``runs/mutants.rst``).
+- Top: setup +20.2 ps, hold +3.6 ps, 403.3 mW, drop 1.9327% on ``VDD`` and
+  2.0659% on ``VSS``, ``drc`` on 221 of 1,104 windows in 4,219 s. With the
+  machine to itself, the mutant check's proof step completed: 30 of 30
+  caught (7 others proved equivalent, one set aside by rule and redrawn)
+  and 18 of 20 in control logic, with release 1.0's survivors 98 and 100.
+- Own checks: ``make tests`` (E = 5 passed its three runs at 140 cycles,
+  E = 3 stops elaboration, no unknown output after reset), ``checks`` (both
+  floorplans, threshold voltages and the macros of all 12 files),
+  ``scan-tile`` (16 chains), ``scan-top`` (17 chains), ``flat-timing``
+  (worst flat hold 3.7 ps at FF, at the inputs; flat and abstract within
+  1.3 ps) and ``ir-spread`` (1.389% on ``VDD``, 1.175% on ``VSS``).
+- The reports are ``runs/signoff_mlse_tile.txt`` and
+  ``runs/signoff_nebo_mlse.txt``.
+
+Release runs on 3379e27
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran at each level on the build of that run, each in
+its own output folder. The tile's ran on six cores while the top's ``drc``
+of the whole run was ending:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nebo_mlse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's release run caught 28 of 30 and 17 of 20 in control logic by the
+block's own bench alone, with survivors 8, 16 and 100, and passed its
+``drc`` on the same 36 windows. The top's release run drew the same mutants as the whole run and caught all
+30 (7 others proved equivalent, one set aside and redrawn) and 18 of 20 in
+control logic, passed its ``drc`` on the same 221 windows in 4,471 s, and
+its ``record`` check. The reports are
+``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
+
+The top's ``drc`` ran once more under ``--seed 2`` on this layout, in its
+own output folder beside the top's release run
+(``signoff run signoff/nebo_mlse.toml --only drc --seed 2``). It passed on
+the 221 windows of that draw in 5,202 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5202 s
+           note: the deck ran on 221 of the die's 1104 windows; --seed draws others
+           note: 283434 markers lie in 15 rules that stock blocks break too, and are not judged
+
+With the tile's draws under ``--seed 2`` on the equal build of ``04841e3``
+(below), both levels' ``drc`` and ``mutants`` have now run under a second
+seed. ``make handoff`` wrote both levels' views in the same clone.
+
+Release 1.1: earlier run on 04841e3
+-----------------------------------
 
 ``make signoff JOBS=8 THREADS=8`` ran on a fresh clone of ``04841e3``. The
 clone had first built both levels from ``b5c9f87``, whose build inputs have
@@ -51,8 +124,8 @@ this layout (``make picture-top-final picture-tile-final``, scaled down).
   within 1.3 ps of each other) and ``ir-spread`` (1.389% on ``VDD`` and
   1.175% on ``VSS``). The whole target took 111.5 minutes and ended with
   ``NOT SIGNED OFF:nebo_mlse``.
-- The reports are ``runs/signoff_mlse_tile.txt`` and
-  ``runs/signoff_nebo_mlse.txt``. ``make handoff`` wrote both levels' views
+- The reports are ``runs/signoff_mlse_tile_04841e3.txt`` and
+  ``runs/signoff_nebo_mlse_04841e3.txt``. ``make handoff`` wrote both levels' views
   in the same clone.
 
 Release runs on 04841e3
@@ -74,7 +147,8 @@ which only scan mode sees), and 18 of 20 in control logic with release 1.0's
 survivors 98 and 100. Its ``drc`` passed in 5,806 s on the same 221 windows,
 and its ``record`` check passed. The tile's run passed its ``drc`` on 36 of
 176 windows and its mutant check by the block's own bench. The reports are
-``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
+``runs/release_mlse_tile_04841e3.txt`` and
+``runs/release_nebo_mlse_04841e3.txt``.
 
 CI's ``.ci/run`` on a clean clone of ``afca444``, with an empty home folder,
 passed 20 of 20 steps in 2,652 s while the release runs were ending; the

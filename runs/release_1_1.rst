@@ -158,17 +158,20 @@ The worst of them, with the register file's 50 ps hold time:
 Failed or not checked
 ---------------------
 
-- The clean ``make signoff`` (``runs/final_signoff.rst``) passed the tile
-  and failed the top on its mutant check alone: the check's proof step was
-  killed for memory, so 25 of 30 counted as caught against 85%. The top's
-  release run on the same build completed it and caught all 30. The block
-  is therefore not signed off by one clean run.
+- The first clean ``make signoff``, on ``04841e3``
+  (``runs/final_signoff.rst``), passed the tile and failed the top on its
+  mutant check alone: the check's proof step was killed for memory, so 25
+  of 30 counted as caught against 85%. The top's release run on the same
+  build completed it and caught all 30. The clean ``make signoff`` on
+  ``3379e27``, with no other sign-off run beside the top's mutant check,
+  passed at both levels and signs release 1.1 off.
 - ``make ir-spread`` on release 1.1's layout ran at the register files'
   Liberty power only (``top-23``); the run with each register file at
   1.5 mW was made on release 1.0's layout (``top-20``), since the top's own
   check now passes and nothing stands in for it.
-- The seed-2 draw of the top's ``drc`` was stopped after 72 of its 221
-  windows and not judged.
+- The seed-2 draw of the top's ``drc`` on ``04841e3`` was stopped after 72
+  of its 221 windows and not judged. It ran again in full on the clean build
+  of ``3379e27`` and passed (``runs/final_signoff.rst``).
 
 - Survivor 16 of the tile's mutant check, the read gate of one register file
   held open, changes no port and no check of this release sees it

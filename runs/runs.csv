@@ -43,3 +43,8 @@ tile-19,mlse_tile,04841e3,whole sign-off passed in make signoff from a clean che
 top-23,nebo_mlse,04841e3,whole sign-off in make signoff from a clean checkout failed mutants when its proof step ran out of memory,20.2,0.0,3.6,0,0,92275,final_signoff.rst
 tile-20,mlse_tile,04841e3,drc and mutants under --seed 2 on the layout of tile-19,not timed,not timed,not timed,0,0,not measured,final_signoff.rst
 top-24,nebo_mlse,04841e3,mutants under --seed 2 on the layout of top-23; drc stopped after 72 of 221 windows,not timed,not timed,not timed,0,not checked,not measured,final_signoff.rst
+tile-21,mlse_tile,3379e27,whole sign-off passed in make signoff from a clean checkout,64.0,0.0,4.0,0,0,9937,final_signoff.rst
+top-25,nebo_mlse,3379e27,whole sign-off passed in make signoff from a clean checkout,20.2,0.0,3.6,0,0,92275,final_signoff.rst
+tile-22,mlse_tile,3379e27,release run passed on the build of tile-21,64.0,0.0,4.0,0,0,9937,final_signoff.rst
+top-26,nebo_mlse,3379e27,release run passed on the build of top-25,20.2,0.0,3.6,0,0,92275,final_signoff.rst
+top-27,nebo_mlse,3379e27,drc under --seed 2 on the layout of top-25 passed,not timed,not timed,not timed,0,0,not measured,final_signoff.rst
