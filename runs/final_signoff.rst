@@ -74,6 +74,9 @@ With the tile's draws under ``--seed 2`` on the equal build of ``04841e3``
 (below), both levels' ``drc`` and ``mutants`` have now run under a second
 seed. ``make handoff`` wrote both levels' views in the same clone.
 
+CI's ``.ci/run`` on a clean clone of ``1d84427``, with an empty home folder
+and alone on the machine, passed 20 of 20 steps in 2,788 s.
+
 Release 1.1: earlier run on 04841e3
 -----------------------------------
 
