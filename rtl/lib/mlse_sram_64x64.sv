@@ -26,18 +26,18 @@ module mlse_sram_64x64 (
   logic write_clk;
   logic read_clk;
 
-  ICGx4_ASAP7_75t_L u_write_gate (
-    .CLK  (clk),
-    .ENA  (write_enable),
-    .SE   (test_enable),
-    .GCLK (write_clk)
+  mlse_clock_gate #(.DRIVE(4)) u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
   );
 
-  ICGx4_ASAP7_75t_L u_read_gate (
-    .CLK  (clk),
-    .ENA  (read_enable),
-    .SE   (test_enable),
-    .GCLK (read_clk)
+  mlse_clock_gate #(.DRIVE(4)) u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
   );
 
   // REGISTER FILE
