@@ -14,6 +14,7 @@ package mlse_pkg;
   localparam int STATE_BITS   = 8;
   localparam int METRIC_SHIFT = 4;
   localparam int FILL_CYCLES  = 48;   // trailing warm-up looks this many cycles past the window
+  localparam int COEF_COPIES  = 6;    // frozen coefficient copies, one for every three filter lanes
 
   localparam int SAMPLE_BUS = LANES * SAMPLE_BITS;
   localparam int LLR_BUS    = LANES * 2 * LLR_BITS;

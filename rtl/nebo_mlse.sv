@@ -36,7 +36,7 @@ module nebo_mlse
   logic                  reg_reset;
   logic                  frame_start;
   logic                  enable;
-  logic [7:0]            coef;
+  logic [COEF_COPIES-1:0][7:0] coef;
   logic [LEVEL_BUS-1:0]  levels;
   logic                  in_flight;
   logic                  accepted_late;

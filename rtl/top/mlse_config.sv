@@ -13,7 +13,7 @@ module mlse_config
   output logic [31:0]          read_data,
   input  logic                 in_flight,
   output logic                 enable,        // CTRL.enable
-  output logic [7:0]           coef,          // frozen copy
+  output logic [COEF_COPIES-1:0][7:0] coef,   // frozen copies, one for each group of filter lanes
   output logic [LEVEL_BUS-1:0] levels         // frozen copy, level m in bits 7m+6:7m
 );
 
@@ -81,12 +81,14 @@ module mlse_config
     .gated_clk   (copy_clk)
   );
 
+  // Each filter lane group reads a copy of its own, so the coefficient has no
+  // long buffer tree from one register to all 18 lanes.
   always_ff @(posedge copy_clk) begin
     if (core_reset) begin
       coef   <= '0;
       levels <= LEVEL_RESET;
     end else begin
-      coef   <= coef_register;
+      coef   <= {COEF_COPIES{coef_register}};
       levels <= level_register;
     end
   end

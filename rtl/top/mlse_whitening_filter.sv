@@ -4,7 +4,7 @@ module mlse_whitening_filter
 (
   input  logic                  clk,
   input  logic                  core_reset,
-  input  logic [7:0]            coef,          // frozen COEF, units of 1/64
+  input  logic [COEF_COPIES-1:0][7:0] coef,    // frozen COEF copies, units of 1/64
   input  logic                  valid_in,
   input  logic                  frame_in,
   input  logic                  reset_in,
@@ -20,6 +20,7 @@ module mlse_whitening_filter
   localparam int LOW_BITS  = 11;   // c times bits 2:0
   localparam int HIGH_BITS = 12;   // c times bits 6:3
   localparam int SUM_BITS  = 12;   // the sum in units of 8
+  localparam int COPY_LANES = LANES / COEF_COPIES;
 
   logic signed [SAMPLE_BITS-1:0] history;     // lane 17 of the last accepted cycle
   logic signed [SAMPLE_BITS-1:0] x          [LANES];
@@ -54,8 +55,8 @@ module mlse_whitening_filter
       assign x_prev[lane] = x[lane-1];
     end
 
-    assign product_low[lane]  = $signed(coef) * $signed({1'b0, x_prev[lane][2:0]});
-    assign product_high[lane] = $signed(coef) * $signed(x_prev[lane][6:3]);
+    assign product_low[lane]  = $signed(coef[lane / COPY_LANES]) * $signed({1'b0, x_prev[lane][2:0]});
+    assign product_high[lane] = $signed(coef[lane / COPY_LANES]) * $signed(x_prev[lane][6:3]);
 
     // Bits 2:0 of the low product sit below every other term and can never
     // carry into bit 6, so they are dropped.
