@@ -34,6 +34,7 @@
   "bench": {
     "top": "nebo_mlse_tb",
     "files": [
+      "rtl/lib/mlse_tie_bit.sv",
       "rtl/top/mlse_accept_delay.sv",
       "rtl/top/mlse_chain_launch.sv",
       "rtl/top/mlse_config.sv",

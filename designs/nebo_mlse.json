@@ -5,6 +5,7 @@
     "rtl/lib/mlse_clock_gate.sv",
     "rtl/lib/mlse_sram_64x64.sv",
     "rtl/lib/mlse_sync.sv",
+    "rtl/lib/mlse_tie_bit.sv",
     "rtl/tile/mlse_backward_unit.sv",
     "rtl/tile/mlse_branch_metrics.sv",
     "rtl/tile/mlse_capture_buffer.sv",

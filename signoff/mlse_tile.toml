@@ -8,7 +8,7 @@ stage = "final"
 [files]
 synth = "build/mlse_tile/synth/mlse_tile.v"
 def = "build/mlse_tile/$stage/mlse_tile.def"
-gds = "build/mlse_tile/final/mlse_tile.gds"
+gds = "build/mlse_tile/$stage/mlse_tile.gds"
 
 [platform]
 lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef", "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
@@ -62,6 +62,11 @@ plusargs = ["+tile=0", "+tile=1", "+tile=2", "+tile=3", "+tile=4", "+tile=5"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# The top's revision bits, which the tile's bench builds around tile 0, are
+# kit tie cells that the tile's own netlist lacks.
+[sim]
+models = ["tests/cases/tie_cell_model.sv"]
 
 # SCAN
 [[inserted]]

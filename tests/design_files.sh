@@ -5,3 +5,4 @@ cd "$(dirname "$0")/.."
 python3 -c 'import json; print("\n".join(json.load(open("designs/nebo_mlse.json"))["files"]))'
 echo rtl/models/fakeregfile_64x64.sv
 echo tests/cases/icg_cell_model.sv
+echo tests/cases/tie_cell_model.sv

@@ -20,7 +20,7 @@ build() {
   (cd "$dir" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --x-initial unique --x-assign unique --top-module nebo_mlse_tb -Mdir obj $files \
     rtl/models/fakeregfile_64x64.sv \
-    "$OLDPWD/tests/cases/icg_cell_model.sv" "$OLDPWD/tests/cases/llr_monitor.sv" \
+    "$OLDPWD/tests/cases/icg_cell_model.sv" "$OLDPWD/tests/cases/tie_cell_model.sv" "$OLDPWD/tests/cases/llr_monitor.sv" \
     "$OLDPWD/tb/mlse_model_pkg.sv" "$OLDPWD/tb/nebo_mlse_tb.sv" > build.log 2>&1) \
     || { tail -20 "$dir/build.log"; echo "$name: build failed"; return 1; }
 }

@@ -27,7 +27,10 @@ module mlse_config
   localparam logic [5:0] ADDR_LEVEL3  = 6'h07;
   localparam logic [5:0] ADDR_LATENCY = 6'h08;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D4C_5301;
+  // ID reads the block code over the revision. The revision's bits are tie
+  // cells, so that a metal-only change can set it.
+  localparam logic [23:0] BLOCK_CODE = 24'h4D4C53;
+  localparam logic [7:0]  REVISION   = 8'h01;
 
   // Nominal levels -42, -14, 14 and 42 for a = 0 to 3, whatever a'
   localparam logic [LEVEL_BUS-1:0] LEVEL_RESET = {{4{7'h2A}}, {4{7'h0E}}, {4{7'h72}}, {4{7'h56}}};
@@ -38,6 +41,7 @@ module mlse_config
   logic [7:0]           coef_register;
   logic [LEVEL_BUS-1:0] level_register;
   logic [31:0]          level_word [4];
+  logic [7:0]           revision;
 
   assign idle = ~enable & ~in_flight;
 
@@ -93,6 +97,15 @@ module mlse_config
     end
   end
 
+  // REVISION
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    mlse_tie_bit #(
+      .VALUE (REVISION[index])
+    ) u_bit (
+      .value (revision[index])
+    );
+  end
+
   // READ MULTIPLEXER
   for (genvar word = 0; word < 4; word++) begin : g_level_word
     for (genvar i = 0; i < 4; i++) begin : g_level
@@ -102,7 +115,7 @@ module mlse_config
 
   always_comb begin
     case (address)
-      ADDR_ID:      read_data = BLOCK_ID;
+      ADDR_ID:      read_data = {BLOCK_CODE, revision};
       ADDR_CTRL:    read_data = {31'd0, enable};
       ADDR_STATUS:  read_data = {31'd0, idle};
       ADDR_COEF:    read_data = {24'd0, coef_register};
