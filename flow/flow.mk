@@ -92,7 +92,8 @@ TILE_SYNTH_STAMP := $(TILE_DIR)/synth/stamp.$(call hash_of,$(TILE_RTL) $(TILE_SD
 TILE_OUTLINE := --outline 70.848 213.840
 TILE_FLOOR_INPUTS := flow/mlse_tile/config.mk flow/mlse_tile/floorplan.tcl flow/mlse_tile/pdn.tcl flow/common/scan_swap.tcl flow/common/fastroute.tcl scripts/floorplan_size.py
 TILE_FLOOR_STAMP := $(TILE_DIR)/floorplan/stamp.$(call hash_of,$(TILE_SYNTH_STAMP) $(TILE_FLOOR_INPUTS) $(TILE_OUTLINE))
-TILE_PLACE_STAMP := $(TILE_DIR)/place/stamp.$(call hash_of,$(TILE_FLOOR_STAMP) flow/common/scan_stitch.tcl flow/common/port_buffers.tcl)
+TILE_PLACE_STAMP := $(TILE_DIR)/place/stamp.$(call hash_of,$(TILE_FLOOR_STAMP) flow/common/scan_stitch.tcl flow/common/port_buffers.tcl \
+	flow/mlse_tile/spares.tcl flow/common/spare_cells.tcl)
 
 synth-tile: $(TILE_SYNTH_STAMP)
 place-tile: $(TILE_PLACE_STAMP)
@@ -119,6 +120,7 @@ $(TILE_FLOOR_STAMP): | $(TILE_SYNTH_STAMP)
 $(TILE_PLACE_STAMP): | $(TILE_FLOOR_STAMP)
 	rm -rf $(TILE_DIR)/place && mkdir -p $(TILE_DIR)/place
 	$(call orfs,mlse_tile) do-place
+	cp $(TILE_RESULTS)/spares.csv $(TILE_DIR)/place/spares.csv
 	$(call write_def,$(TILE_RESULTS)/3_place.odb,$(TILE_DIR)/place/mlse_tile.def)
 	touch $@
 
@@ -194,7 +196,8 @@ SLOW_TIMING_LIBS = $(SS_CELL_LIBS) $(MACRO_LIB)
 report_timing = TIMING_LIBS="$(or $(5),$(SLOW_TIMING_LIBS)) $(3)" DB_FILE=$(1) SDC_FILE=$(2) KIT_DIR=$(KIT_DIR) $(6) \
 	$(PNR_RUN) flow/common/report_timing.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 picture = PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(3)" DEF_FILE=$(1) PICTURE_FILE=$(2) \
-	PICTURE_RESOLUTION=$(or $(4),0.1) $(VIEWER_RUN) flow/common/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	PICTURE_RESOLUTION=$(or $(4),0.1) PICTURE_MARKS=$(dir $(1))../place/spares.csv \
+	$(VIEWER_RUN) flow/common/picture.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 timing-tile: $(TILE_PLACE_STAMP)
 	$(call report_timing,$(TILE_RESULTS)/3_place.odb,$(TILE_SDC),,$(TILE_DIR)/place/timing.rpt)
@@ -222,8 +225,12 @@ TOP_SDC      := constraints/nebo_mlse.sdc
 
 TOP_SYNTH_STAMP := $(TOP_DIR)/synth/stamp.$(call hash_of,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP))
 TOP_FLOOR_INPUTS := flow/nebo_mlse/config.mk flow/nebo_mlse/floorplan.tcl flow/nebo_mlse/pdn.tcl flow/common/scan_swap.tcl flow/common/fastroute.tcl scripts/floorplan_size.py
-TOP_FLOOR_STAMP := $(TOP_DIR)/floorplan/stamp.$(call hash_of,$(TOP_SYNTH_STAMP) $(TOP_FLOOR_INPUTS))
-TOP_PLACE_STAMP := $(TOP_DIR)/place/stamp.$(call hash_of,$(TOP_FLOOR_STAMP) flow/nebo_mlse/scan_stitch.tcl flow/common/port_buffers.tcl)
+# The top's strips keep release 1.1's widths, so the tiles and the east pins
+# stay where the chip's floorplan expects them (doc/plan.rst, Spare cells).
+TOP_STRIPS := --strips 7.344 4.320
+TOP_FLOOR_STAMP := $(TOP_DIR)/floorplan/stamp.$(call hash_of,$(TOP_SYNTH_STAMP) $(TOP_FLOOR_INPUTS) $(TOP_STRIPS))
+TOP_PLACE_STAMP := $(TOP_DIR)/place/stamp.$(call hash_of,$(TOP_FLOOR_STAMP) flow/nebo_mlse/scan_stitch.tcl flow/common/port_buffers.tcl \
+	flow/nebo_mlse/spares.tcl flow/common/spare_cells.tcl)
 
 synth-top: $(TOP_SYNTH_STAMP)
 place-top: $(TOP_PLACE_STAMP)
@@ -239,7 +246,7 @@ $(TOP_FLOOR_STAMP): | $(TOP_SYNTH_STAMP)
 	rm -rf $(TOP_DIR)/floorplan $(TOP_DIR)/orfs && mkdir -p $(TOP_DIR)/floorplan $(TOP_RESULTS)
 	$(PYTHON) scripts/floorplan_size.py --level top --top nebo_mlse --netlist $(TOP_DIR)/synth/nebo_mlse.v \
 		--lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(MACRO_LEF) \
-		--tile-lef $(TILE_VIEWS)/mlse_tile.lef --east-pattern u_output_stage --output $(TOP_DIR)/floorplan/size.mk
+		--tile-lef $(TILE_VIEWS)/mlse_tile.lef --east-pattern u_output_stage $(TOP_STRIPS) --output $(TOP_DIR)/floorplan/size.mk
 	cp $(TOP_DIR)/synth/nebo_mlse.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs,nebo_mlse) do-1_synth do-2_1_floorplan
@@ -251,6 +258,7 @@ $(TOP_FLOOR_STAMP): | $(TOP_SYNTH_STAMP)
 $(TOP_PLACE_STAMP): | $(TOP_FLOOR_STAMP)
 	rm -rf $(TOP_DIR)/place && mkdir -p $(TOP_DIR)/place
 	$(call orfs,nebo_mlse) do-place
+	cp $(TOP_RESULTS)/spares.csv $(TOP_DIR)/place/spares.csv
 	$(call write_def,$(TOP_RESULTS)/3_place.odb,$(TOP_DIR)/place/nebo_mlse.def)
 	touch $@
 
@@ -317,7 +325,7 @@ picture-top: $(TOP_PLACE_STAMP)
 	$(call picture,$(TOP_DIR)/place/nebo_mlse.def,$(TOP_DIR)/place/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
 
 picture-top-final: $(TOP_FINAL_STAMP)
-	$(call picture,$(TOP_DIR)/final/nebo_mlse.def,$(TOP_DIR)/final/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.5)
+	$(call picture,$(TOP_DIR)/final/nebo_mlse.def,$(TOP_DIR)/final/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.25)
 
 .PHONY: synth-top place-top cts-top grt-top route-top eco-top final-top timing-top timing-top-final picture-top picture-top-final
 
@@ -333,10 +341,10 @@ CHECK_LEFS := --lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.l
 
 check-floorplan: $(TILE_PLACE_STAMP) $(TOP_PLACE_STAMP)
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_DIR)/place/mlse_tile.def $(CHECK_LEFS) \
-		--config flow/mlse_tile/config.mk --chains 16 \
+		--config flow/mlse_tile/config.mk --chains 16 --spare-flops 24 \
 		--slot 'A0=*u_bank0_low*=MY' --slot 'B0=*u_bank1_low*=R0' --slot 'A1=*u_bank0_high*=MY' --slot 'B1=*u_bank1_high*=R0'
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_DIR)/place/nebo_mlse.def $(CHECK_LEFS) \
-		--lef $(TILE_VIEWS)/mlse_tile.lef --config flow/nebo_mlse/config.mk --chains 17
+		--lef $(TILE_VIEWS)/mlse_tile.lef --config flow/nebo_mlse/config.mk --chains 17 --spare-flops 24
 	$(PYTHON) scripts/check_vt.py $(TILE_DIR)/place/mlse_tile.def
 	$(PYTHON) scripts/check_vt.py $(TOP_DIR)/place/nebo_mlse.def
 

@@ -151,7 +151,7 @@ def utilization(design, sizes):
     return area / ((x1 - x0) * (y1 - y0))
 
 
-def check_chains(design, report, chains, block_master):
+def check_chains(design, report, chains, block_master, spare_pattern, spare_count):
     loads = defaultdict(list)
     pin_net = {}
     for net, connections in design.nets.items():
@@ -229,8 +229,12 @@ def check_chains(design, report, chains, block_master):
             report.check(length > 0 and not ends_on_first_stage,
                          f"chain {chain}: {length} flops" + (f" and {len(blocks)} blocks" if blocks else "") + " from scan_in to scan_out"
                          + (f", ends on synchronizer stage {plain(last)}" if ends_on_first_stage else ""))
-    missing = len(flops) - len(seen & set(flops))
-    report.check(missing == 0, f"every scan flop lies on a chain ({missing} off the chains)")
+    spares = {name for name in flops if fnmatch.fnmatchcase(plain(name), spare_pattern)}
+    report.check(len(spares) == spare_count and not spares & seen,
+                 f"{len(spares)} spare flops ({spare_pattern}, {spare_count} expected) off the chains by design"
+                 + (f", {len(spares & seen)} of them on a chain" if spares & seen else ""))
+    missing = len(set(flops) - spares) - len(seen & (set(flops) - spares))
+    report.check(missing == 0, f"every other scan flop lies on a chain ({missing} off the chains)")
 
 
 def main():
@@ -241,6 +245,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--slot", action="append", default=[], help="NAME=PATTERN=ORIENT of a macro slot")
     parser.add_argument("--chains", type=int, default=0, help="stitched chains to trace")
+    parser.add_argument("--spares", default="spare_*", help="names of the spare flops, which stay off the chains")
+    parser.add_argument("--spare-flops", type=int, required=True, help="spare flops expected")
     args = parser.parse_args()
 
     design = Design(args.def_file)
@@ -345,7 +351,7 @@ def main():
         block_master = "mlse_tile"
 
     if args.chains:
-        check_chains(design, report, args.chains, block_master)
+        check_chains(design, report, args.chains, block_master, args.spares, args.spare_flops)
 
     print(f"{'FLOORPLAN PASS' if report.failures == 0 else 'FLOORPLAN FAIL'}: {report.failures} failed")
     sys.exit(1 if report.failures else 0)

@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--east-pattern", default="u_output")
     parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="a tile's frozen die in um; the utilization is then only reported")
+    parser.add_argument("--strips", type=float, nargs=2, metavar=("WEST", "EAST"),
+                        help="the top's frozen strip widths in um; their utilization is then only reported")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -131,8 +133,11 @@ def main():
             sys.exit("floorplan_size: the top needs the tile's abstract")
         tile_width, tile_height = sizes["mlse_tile"]
         core_height = tile_height
-        west_width = snap_up(west_area / (args.utilization * core_height), WIDTH_GRID)
-        east_width = snap_up(max(east_area / (args.utilization * core_height), 4.0), WIDTH_GRID)
+        if args.strips:
+            west_width, east_width = args.strips
+        else:
+            west_width = snap_up(west_area / (args.utilization * core_height), WIDTH_GRID)
+            east_width = snap_up(max(east_area / (args.utilization * core_height), 4.0), WIDTH_GRID)
         tiles_width = args.tile_count * tile_width + (args.tile_count - 1) * args.channel
         die_width = snap_up(west_width + args.channel + tiles_width + args.channel + east_width, WIDTH_GRID)
         die_height = snap_up(args.south_margin + tile_height + args.north_margin, HEIGHT_GRID)
@@ -140,6 +145,8 @@ def main():
         lines += [
             f"# own cell area west {west_area:.0f} um2, east {east_area:.0f} um2",
             f"# west strip {west_width:.3f} um, east strip {east_width:.3f} um, channels {args.channel:.3f} um",
+            f"# {'frozen strips' if args.strips else 'strips sized'} at {100 * west_area / (west_width * core_height):.1f}% (west)"
+            f" and {100 * east_area / (east_width * core_height):.1f}% (east) of their own area",
             f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
             f"export CORE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
             f"export TILE_ORIGIN_X = {' '.join(f'{x:.3f}' for x in tile_x)}",

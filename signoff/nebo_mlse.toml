@@ -9,7 +9,7 @@ stage = "final"
 [files]
 synth = "build/nebo_mlse/synth/nebo_mlse.v"
 def = "build/nebo_mlse/$stage/nebo_mlse.def"
-gds = "build/nebo_mlse/final/nebo_mlse.gds"
+gds = "build/nebo_mlse/$stage/nebo_mlse.gds"
 
 [platform]
 lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef", "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]

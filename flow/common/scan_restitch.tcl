@@ -24,8 +24,10 @@ proc output_net {block flop} {
 
 # LEAVES
 set flops_of {}
+# The spare flops stay off the chains.
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     dict lappend flops_of [clock_leaf $inst] [list $x $y $inst]
 }
@@ -92,7 +94,7 @@ proc first_stage_order {order} {
 
 # STITCH
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         [$inst findITerm SI] disconnect
     }
 }

@@ -170,4 +170,7 @@ while {$removed} {
 if {[info exists ::env(PORT_BUFFERS_TCL)]} {
     source $::env(PORT_BUFFERS_TCL)
 }
+
+# SPARES
+source $::env(SPARES_TCL)
 global_connect

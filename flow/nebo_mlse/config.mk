@@ -42,6 +42,13 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PORT_BUFFERS_TCL      = $(ROOT_DIR)/flow/common/port_buffers.tcl
 export SCAN_CHAINS            = 17
 export SCAN_SEPARATE_CLOCK    = reg_clk* 16
+
+# SPARES
+# Placed with the chains after global placement (doc/plan.rst, Spare cells).
+export SPARES_TCL             = $(FLOW_DIR)/spares.tcl
+export SPARE_CELLS_TCL        = $(ROOT_DIR)/flow/common/spare_cells.tcl
+export SPARE_STRIP_GROUPS     = 11
+export SPARE_PORT_GROUPS      = 2
 # The hold margin covers the gaps between the repair's estimate, the routed
 # extraction and sign-off (doc/plan.rst, Hold margin).
 export HOLD_SLACK_MARGIN      = 6

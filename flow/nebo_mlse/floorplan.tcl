@@ -74,3 +74,20 @@ foreach bterm [$block getBTerms] {
         utl::error FLW 32 "port [$bterm getName] has no place on the edge"
     }
 }
+
+# REVISION
+# The revision's tie nets are kept whole through the tie repair below. Their
+# cells are kept once the supply pins are connected, with the spares.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {![string match "*g_revision*u_tie" [string map {\\ ""} [$inst getName]]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+    incr revision_ties
+}
+if {$revision_ties != 8} {
+    utl::error FLW 33 "found $revision_ties revision tie cells, expected 8"
+}
