@@ -40,7 +40,7 @@ route: final-tile final-top
 
 early: early-tile early-top
 
-checks: check-floorplan check-macros
+checks: check-floorplan check-macros check-spares
 
 equivalence: eq-tile eq-top
 

@@ -88,3 +88,47 @@ regfile-clocks: $(TILE_FINAL_STAMP)
 	grep -h "^regfile" build/regfile_clocks/slow.rpt build/regfile_clocks/fast.rpt
 
 .PHONY: regfile-clocks
+
+# CLOCK INSERTION
+# Clock arrivals at every register in the flat view that flat-timing writes,
+# at each corner in a session of its own. The top's places come from its
+# database of the same stage.
+CLOCK_DIR  := build/clock_insertion
+clock_rule := =======================================================  ================  ================
+
+clock_insertion = CLOCK_CORNER=$(1) FLAT_DIR=$(FLAT_DIR) KIT_DIR=$(KIT_DIR) TOP_DB=$(TOP_RESULTS)/$(FLAT_STAGE).odb \
+	CORNER_LIBS="$(call corner_libs,$(1)) $(MACRO_LIB)" TOP_SDC=$(TOP_SDC) \
+	$(PNR_RUN) scripts/clock_insertion.tcl > $(CLOCK_DIR)/$(1).log 2>&1 \
+	|| { grep "^INSERTION FAIL" $(CLOCK_DIR)/$(1).log || tail -n 20 $(CLOCK_DIR)/$(1).log; exit 1; }
+clock_rows = sed -n 's/^INSERTION\t//p' $(CLOCK_DIR)/$(1).log > $(CLOCK_DIR)/$(1).txt && test -s $(CLOCK_DIR)/$(1).txt
+
+clock-insertion: flat-timing
+	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	$(call clock_insertion,SS)
+	$(call clock_insertion,FF)
+	$(call clock_rows,SS)
+	$(call clock_rows,FF)
+	awk -F '\t' -v rule='$(clock_rule)' \
+		'NR == FNR { label[FNR] = $$1; slow[FNR] = $$2; count = FNR; next } \
+		$$1 != label[FNR] { differ = 1 } { fast[FNR] = $$2; rows = FNR } \
+		END { if (differ || rows != count) { print "clock-insertion: the rows of SS and FF differ"; exit 1 } \
+			print rule; printf "%-55s  %-16s  %s\n", "Clock arrival", "SS (ps)", "FF (ps)"; print rule; \
+			for (row = 1; row <= rows; row++) printf "%-55s  %-16s  %s\n", label[row], slow[row], fast[row]; \
+			print rule }' $(CLOCK_DIR)/SS.txt $(CLOCK_DIR)/FF.txt > $(CLOCK_DIR)/table.rst \
+		|| { cat $(CLOCK_DIR)/table.rst; exit 1; }
+	cat $(CLOCK_DIR)/table.rst
+
+.PHONY: clock-insertion
+
+# SPARE CELLS
+# Every spare group and revision tie cell on each routed layout, by type and
+# place, against the list that placed them.
+SPARE_LEFS := --lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+check-spares: $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
+	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TILE_DIR)/place/spares.csv \
+		--report $(TILE_DIR)/final/spares.txt $(TILE_DIR)/final/mlse_tile.def
+	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TOP_DIR)/place/spares.csv \
+		--report $(TOP_DIR)/final/spares.txt $(TOP_DIR)/final/nebo_mlse.def
+
+.PHONY: check-spares

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Trace the scan chains of a layout netlist and write a shift testbench for them."""
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -325,8 +326,9 @@ class Level:
             raise TraceError(f"{self.module.name} chain {chain}: flops of {len(clocks)} clocks ({', '.join(sorted(clocks))})")
         return clocks.pop()
 
-    def trace_all(self, chains):
+    def trace_all(self, chains, spare_pattern):
         flops = {name for name, (master, _) in self.module.instances.items() if SCAN_FLOP.match(master)}
+        self.spares = sorted(name for name in flops if fnmatch.fnmatchcase(name.lstrip("\\"), spare_pattern))
         plain = sorted(name for name, (master, _) in self.module.instances.items() if PLAIN_FLOP.match(master))
         if plain:
             raise TraceError(f"{self.module.name}: {len(plain)} flops without scan, such as {plain[0]}")
@@ -335,9 +337,12 @@ class Level:
             self.chains[chain] = self.trace(chain)
             on_chains.extend(name for name, index in self.chains[chain]["elements"] if index is None)
         twice = len(on_chains) - len(set(on_chains))
-        missing = flops - set(on_chains)
+        missing = flops - set(on_chains) - set(self.spares)
         if twice or missing:
             raise TraceError(f"{self.module.name}: {len(missing)} scan flops off the chains, {twice} on two")
+        chained_spares = sorted(set(self.spares) & set(on_chains))
+        if chained_spares:
+            raise TraceError(f"{self.module.name}: spare flop {chained_spares[0]} is on a chain")
         for chain in range(chains):
             self.chains[chain]["clock"] = self.chain_clocks(chain)
         for name, (master, _) in self.module.instances.items():
@@ -347,7 +352,7 @@ class Level:
                 passes = [index for element, index in self.chains[chain]["elements"] if element == name]
                 if chain in self.blocks[master].chains and passes != [chain]:
                     raise TraceError(f"{self.module.name} chain {chain}: passes {name} {len(passes)} times")
-        return len(flops)
+        return len(flops) - len(self.spares)
 
 
 # TESTBENCH
@@ -452,6 +457,15 @@ endmodule
     return cycles
 
 
+
+def report_spares(level, expected):
+    """Names the spare flops, which are off the chains by design, and checks their count."""
+    name = level.module.name
+    print(f"{name}: {len(level.spares)} spare flops off the chains by design"
+          + (f" ({', '.join(level.spares[:3])}{' ...' if len(level.spares) > 3 else ''})" if level.spares else ""))
+    if name in expected and len(level.spares) != expected[name]:
+        raise TraceError(f"{name}: {len(level.spares)} spare flops, expected {expected[name]}")
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -467,10 +481,13 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="the kit's cell models")
     parser.add_argument("--extra", action="append", default=[], help="more sources, such as a macro model")
     parser.add_argument("--flop-delay", default="0.01", help="ns on every flop output")
+    parser.add_argument("--spares", default="spare_*", help="names of the spare flops, which stay off the chains")
+    parser.add_argument("--spare-count", action="append", default=[], help="LEVEL=N spare flops expected")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    spare_counts = {level: int(count) for level, count in (entry.split("=") for entry in args.spare_count)}
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     try:
@@ -485,8 +502,9 @@ def main():
             if name not in modules:
                 raise TraceError(f"no netlist of block {name}")
             block = Level(modules[name], outputs, {}, args.scan_in, args.scan_out)
-            flops = block.trace_all(int(chains))
+            flops = block.trace_all(int(chains), args.spares)
             print(f"{name}: {flops} scan flops on {chains} chains")
+            report_spares(block, spare_counts)
             for chain, result in sorted(block.chains.items()):
                 print(f"  {name} chain {chain}: {result['length']} flops, parity {result['parity']}, clock {result['clock']}")
             blocks[name] = block
@@ -494,7 +512,8 @@ def main():
         if args.top not in modules:
             raise TraceError(f"no netlist of {args.top}")
         top = Level(modules[args.top], outputs, blocks, args.scan_in, args.scan_out)
-        flops = top.trace_all(args.chains)
+        flops = top.trace_all(args.chains, args.spares)
+        report_spares(top, spare_counts)
         passed = sum(1 for _, (master, _) in top.module.instances.items() if master in blocks)
         total = flops + sum(sum(result["length"] for result in blocks[master].chains.values())
                             for master, _ in top.module.instances.values() if master in blocks)

@@ -5,8 +5,9 @@ cd "$(dirname "$0")/.."
 
 level=${1:-}
 case "$level" in
-  tile) top=mlse_tile; chains=16; clocks="--clock clk"; blocks=() ;;
-  top) top=nebo_mlse; chains=17; clocks="--clock clk --clock reg_clk --chain-clock 16=reg_clk"; blocks=(--block mlse_tile=16) ;;
+  tile) top=mlse_tile; chains=16; clocks="--clock clk"; blocks=(); spares="--spare-count mlse_tile=24" ;;
+  top) top=nebo_mlse; chains=17; clocks="--clock clk --clock reg_clk --chain-clock 16=reg_clk"; blocks=(--block mlse_tile=16)
+    spares="--spare-count mlse_tile=24 --spare-count nebo_mlse=24" ;;
   *) echo "usage: $0 tile|top" >&2; exit 2 ;;
 esac
 
@@ -49,7 +50,7 @@ if [ "$level" = top ]; then
 fi
 
 # CHAINS AND BENCH
-"$PYTHON" scripts/scan_bench.py --top $top "${netlists[@]}" "${blocks[@]}" --chains $chains $clocks \
+"$PYTHON" scripts/scan_bench.py --top $top "${netlists[@]}" "${blocks[@]}" --chains $chains $clocks $spares \
   --models "${models[@]}" --extra rtl/models/fakeregfile_64x64.sv --seed "${SCAN_SEED:-1}" --out "$work/bench" \
   | tee "$work/chains.log" \
   || { echo "scan $level: FAIL, the chains could not be traced"; exit 1; }
