@@ -372,5 +372,6 @@ eq-top: $(TOP_FINAL_STAMP)
 .PHONY: early-tile early-top check-floorplan check-macros eq-tile eq-top
 
 include flow/handoff.mk
+include flow/metal_eco.mk
 
 .DEFAULT_GOAL := $(flow_default_goal)

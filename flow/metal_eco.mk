@@ -1,0 +1,81 @@
+# METAL-ONLY CHANGES
+# A scratch copy of a level's routed base takes one change made with its
+# spare cells, in metal alone, and is routed and written out as a flow
+# variant of its own. The base is read and never written. For a later
+# metal-only release, the change script is the only new input.
+metal_eco = ECO_LIBS="$(SS_CELL_LIBS) $(MACRO_LIB) $(4)" BASE_DB=$(abspath $(2))/6_final.odb \
+	ECO_DB=$(abspath $(3))/6_1_fill.odb ECO_DIR=$(abspath $(1)) METAL_ECO_CHANGE=$(5) \
+	FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=$(6) MAX_ROUTING_LAYER=$(7) \
+	$(PNR_RUN) flow/common/metal_eco.tcl > $(1)/eco.log 2>&1 || { tail -20 $(1)/eco.log; exit 1; }
+
+# Change, final report and GDS of the variant, then the layout's files
+# beside the base's, under the variant's name
+define metal_eco_level
+	rm -rf $(1) $(3) && mkdir -p $(1) $(3)
+	/usr/bin/time -f "%e s" -o $(1)/eco_time.txt env $(call metal_eco,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+	cp $(2)/6_final.sdc $(3)/6_1_fill.sdc
+	$(call orfs,$(8)) FLOW_VARIANT=metal_eco do-6_report do-gds
+	cp $(3)/6_final.def $(1)/$(8).def
+	cp $(3)/6_final.gds $(1)/$(8).gds
+	cp $(3)/6_final.v $(1)/$(8).v
+endef
+
+TILE_METAL         := $(TILE_DIR)/metal_eco
+TILE_METAL_RESULTS := $(TILE_DIR)/orfs/results/asap7/mlse_tile/metal_eco
+TOP_METAL          := $(TOP_DIR)/metal_eco
+TOP_METAL_RESULTS  := $(TOP_DIR)/orfs/results/asap7/nebo_mlse/metal_eco
+
+metal-eco-tile: $(TILE_FINAL_STAMP)
+	$(call metal_eco_level,$(TILE_METAL),$(TILE_RESULTS),$(TILE_METAL_RESULTS),,flow/mlse_tile/metal_eco_change.tcl,M3,M5,mlse_tile)
+
+metal-eco-top: $(TOP_FINAL_STAMP)
+	$(call metal_eco_level,$(TOP_METAL),$(TOP_RESULTS),$(TOP_METAL_RESULTS),$(TILE_VIEWS)/mlse_tile_slow.lib,flow/nebo_mlse/metal_eco_change.tcl,M4,M7,nebo_mlse)
+
+# SCRATCH SIGN-OFF
+# The tile's change keeps its function, so it is judged in this project
+# against the base. The top's change sets the revision, so it is judged in a
+# scratch copy of the project whose RTL carries that revision, synthesized
+# there, with this project's tile and base layout linked in.
+METAL_CHECKS := frozen,equiv,rtl,structure,placement,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical
+TOP_SCRATCH  := $(TOP_METAL)/project
+
+signoff-metal-tile: metal-eco-tile
+	$(SIGNOFF) run signoff/mlse_tile_metal_eco.toml -D stage=metal_eco --only $(METAL_CHECKS) \
+		--out build/signoff/metal_eco_mlse_tile -j $(JOBS)
+
+signoff-metal-top: metal-eco-top
+	rm -rf $(TOP_SCRATCH) && mkdir -p $(TOP_SCRATCH)/build/nebo_mlse $(TOP_SCRATCH)/build/signoff
+	git ls-files -z | xargs -0 cp --parents -t $(TOP_SCRATCH)
+	sed -i "s/REVISION   = 8'h01;/REVISION   = 8'h02;/" $(TOP_SCRATCH)/rtl/top/mlse_config.sv
+	grep -q "REVISION   = 8'h02;" $(TOP_SCRATCH)/rtl/top/mlse_config.sv
+	ln -s $(abspath build/kit) $(TOP_SCRATCH)/build/kit
+	ln -s $(abspath $(TILE_DIR)) $(TOP_SCRATCH)/build/mlse_tile
+	ln -s $(abspath build/signoff/mlse_tile) $(TOP_SCRATCH)/build/signoff/mlse_tile
+	ln -s $(abspath $(TOP_DIR)/final) $(TOP_SCRATCH)/build/nebo_mlse/final
+	ln -s $(abspath $(TOP_METAL)) $(TOP_SCRATCH)/build/nebo_mlse/metal_eco
+	$(MAKE) -C $(TOP_SCRATCH) --no-print-directory synth-top THREADS=$(THREADS)
+	cd $(TOP_SCRATCH) && $(SIGNOFF) run signoff/nebo_mlse_metal_eco.toml -D stage=metal_eco --only $(METAL_CHECKS) \
+		--out $(abspath build/signoff/metal_eco_nebo_mlse) -j $(JOBS)
+
+.PHONY: metal-eco-tile metal-eco-top signoff-metal-tile signoff-metal-top
+
+# RELEASE 1.1 LAYOUT
+# Release 1.1's routed layouts, rebuilt from its commit in a clone of its own,
+# for the frozen check that compares the new base with them. Its thread count
+# is the one the release was built with, so that the layout repeats exactly.
+RELEASE_1_1 := 3379e27
+RELEASE_1_1_THREADS := 8
+
+release-1.1-layout:
+	rm -rf build/release_1_1 && mkdir -p build/release_1_1
+	git clone -q --no-checkout . build/release_1_1/repo
+	git -C build/release_1_1/repo checkout -q $(RELEASE_1_1)
+	$(MAKE) -C build/release_1_1/repo --no-print-directory route THREADS=$(RELEASE_1_1_THREADS)
+	cp build/release_1_1/repo/build/mlse_tile/final/mlse_tile.def build/release_1_1/mlse_tile.def
+	cp build/release_1_1/repo/build/nebo_mlse/final/nebo_mlse.def build/release_1_1/nebo_mlse.def
+
+against-1.1: final-tile final-top
+	$(SIGNOFF) run signoff/mlse_tile_release_1_1.toml --only frozen --out build/signoff/against_1_1_mlse_tile -j $(JOBS)
+	$(SIGNOFF) run signoff/nebo_mlse_release_1_1.toml --only frozen --out build/signoff/against_1_1_nebo_mlse -j $(JOBS)
+
+.PHONY: release-1.1-layout against-1.1
