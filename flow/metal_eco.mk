@@ -57,7 +57,17 @@ signoff-metal-top: metal-eco-top
 	cd $(TOP_SCRATCH) && $(SIGNOFF) run signoff/nebo_mlse_metal_eco.toml -D stage=metal_eco --only $(METAL_CHECKS) \
 		--out $(abspath build/signoff/metal_eco_nebo_mlse) -j $(JOBS)
 
-.PHONY: metal-eco-tile metal-eco-top signoff-metal-tile signoff-metal-top
+# Setup at SS and hold at FF of the spare flop that the tile's change used,
+# each corner in a session of its own
+TILE_METAL_FLOP := spare_g14_flop
+
+timing-metal-tile: $(TILE_METAL_RESULTS)/6_final.odb
+	$(call report_timing,$(TILE_METAL_RESULTS)/6_final.odb,$(TILE_SDC),,$(TILE_METAL)/timing_slow.rpt,,TIMING_ROUTED=1 TIMING_REGISTERS=$(TILE_METAL_FLOP))
+	$(call report_timing,$(TILE_METAL_RESULTS)/6_final.odb,$(TILE_SDC),$(MACRO_LIB),$(TILE_METAL)/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1 TIMING_REGISTERS=$(TILE_METAL_FLOP))
+	$(call slack_met,$(TILE_METAL)/timing_slow.rpt $(TILE_METAL)/timing_fast.rpt)
+	grep -h "slack (" $(TILE_METAL)/timing_slow.rpt $(TILE_METAL)/timing_fast.rpt | tail -n 8
+
+.PHONY: metal-eco-tile metal-eco-top signoff-metal-tile signoff-metal-top timing-metal-tile
 
 # RELEASE 1.1 LAYOUT
 # Release 1.1's routed layouts, rebuilt from its commit in a clone of its own,

@@ -29,3 +29,18 @@ if {$routed} {
     report_clock_latency -digits 1
 }
 report_design_area
+
+# PATHS OF NAMED REGISTERS
+# A metal-only change names the spare flops that it used, whose own paths
+# may lie far from the worst.
+if {[info exists ::env(TIMING_REGISTERS)]} {
+    foreach name $::env(TIMING_REGISTERS) {
+        if {[get_cells -quiet $name] eq ""} {
+            utl::error FLW 120 "no register $name"
+        }
+        foreach delay {max min} {
+            report_checks -path_delay $delay -to [get_pins $name/D] -fields {fanout cap slew} -digits 1
+            report_checks -path_delay $delay -from [get_pins $name/CLK] -fields {fanout cap slew} -digits 1
+        }
+    }
+}
