@@ -75,17 +75,12 @@ set order [lsort -real -index 1 [lmap tile $tiles { list $tile [dict get $tile_w
 set first [lindex $order 0 0]
 set last [lindex $order end 0]
 set west_limit [dict get $tile_west $first]
-if {[llength $tiles] > 1} {
-    set channel [expr {[dict get $tile_west [lindex $order 1 0]] - [dict get $tile_east $first]}]
-} else {
-    set channel 0.0
-}
-set east_limit [expr {[dict get $tile_east $last] + $channel}]
+set east_limit [dict get $tile_east $last]
 if {$east_limit >= $die_east} {
-    fail "no east strip: the last tile and its channel end at $east_limit um, the die at $die_east um"
+    fail "no room east of the tiles: the last tile ends at $east_limit um, the die at $die_east um"
 }
-puts [format "INSERTION limits: west below %.3f um (%s), east above %.3f um (%s plus a channel of %.3f), die to %.3f um" \
-    $west_limit $first $east_limit $last $channel $die_east]
+puts [format "INSERTION limits: west below %.3f um (%s), east above %.3f um (%s), die to %.3f um" \
+    $west_limit $first $east_limit $last $die_east]
 
 # LIBRARIES
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -263,7 +258,7 @@ lassign [over_tiles $macro_groups "register file clock pins"] pin_count macro_ea
 set macro_count [expr {[llength $macros] / [llength $tiles]}]
 
 lassign [measure $west "top flops west of $first"] west_count west_early west_late
-lassign [measure $east "top flops in the east strip"] east_count east_early east_late
+lassign [measure $east "top flops east of the last tile"] east_count east_early east_late
 lassign [measure $middle "other top flops"] middle_count middle_early middle_late
 lassign [measure [concat $west $east $middle] "top flops"] top_count - - top_mean
 lassign [measure $register_flops "reg_clk flops"] register_count register_early register_late
@@ -285,7 +280,7 @@ row "clk to the [llength $tiles] tile clock pins" [span $root_early $root_late]
 row "clk to the [count $flop_count] flops of each tile" [span $flop_early $flop_late]
 row "clk to the $macro_count register files of each tile" [span $macro_early $macro_late]
 row "clk to the top's [count $west_count] flops west of tile 0" [span $west_early $west_late]
-row "clk to the top's [count $east_count] flops in the east strip" [span $east_early $east_late]
+row "clk to the top's [count $east_count] flops east of tile [expr {[llength $tiles] - 1}]" [span $east_early $east_late]
 row "clk to the top's other [count $middle_count] flops" [span $middle_early $middle_late]
 row "reg_clk to its [count $register_count] flops" [span $register_early $register_late]
 row "mean at the flops of each tile" [span $flop_mean_low $flop_mean_high]
