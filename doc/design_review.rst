@@ -175,3 +175,60 @@ file is written in 56 of 128 cycles and read in 56. The runs are named in
      - The top's ``ir`` check (``top-23``) and ``make ir-spread`` on the same
        build, both in ``runs/release_1_1.rst``
 
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (:doc:`plan`, section Spare cells) was
+reviewed against the requirements with release 1.1's layout for facts. The
+runs are named in ``runs/runs.csv`` and described in ``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A spare flop clocked from the nearest leaf net can land on a gated
+       clock or on ``reg_clk``. Beside a capture buffer the nearest leaf is a
+       capture entry's gated clock, which runs in at most 5 of 64 cycles, so
+       a flop that stands for an ungated register would load only then and
+       fail equivalence. Beside the register port the nearest leaf may be
+       ``reg_clk``, which makes a crossing that no constraint lists. Neither
+       qualifying change first planned used a spare flop, so a wrong rule
+       would have passed.
+     - medium
+     - A spare flop that an ECO uses joins the leaf net of the same clock,
+       behind the same gate, as the register it stands for in the changed
+       RTL, found by querying that register's clock pin (:doc:`integration`,
+       Metal-only changes). The tile's qualifying change clones a register
+       of a reversal buffer, whose clock is gated, onto a spare flop that
+       takes half of its loads.
+     - The tile's scratch metal-only change (``tile-25``): frozen check
+       with the base layers kept, hold at FF and setup at SS on the added
+       flop, and equivalence with the added register
+   * - R15
+     - Widening the top's west strip for the spares would move the tiles and
+       the 217 east-edge pins by about 0.2 um, so the chip's slot for each
+       block would no longer fit, and nothing compared the new base with
+       release 1.1.
+     - medium
+     - The top's strips keep release 1.1's widths as fixed numbers
+       (7.344 um and 4.320 um), and the spares raise the strips'
+       utilization. The frozen check, with pins, pin order and outline kept,
+       compares each new base with release 1.1's routed layout rebuilt from
+       its commit.
+     - ``make against-1.1`` at both levels, each in its own output folder
+       (``tile-24``, ``top-29``)
+   * - R16
+     - The plan's release 1.1 section still said that the top's drop item
+       might stay open, so SIGNOFF PASS at both levels looked out of reach.
+     - not a fault of the design
+     - The plan records release 1.1's outcome: the top's drop passed at
+       1.93% on ``VDD`` and 2.07% on ``VSS``, and both levels gave SIGNOFF
+       PASS. The spares add leakage only.
+     - The top's ``ir`` check in release 1.2's whole sign-off (``top-31``)

@@ -82,41 +82,45 @@ tile has its own tree from its north clock pin over its four engine bands.
 ``reg_clk`` clocks only the 74 flops of the register port's bus half and
 its synchronizers, in the west strip.
 
-The insertion delays below come from the flat view of ``dc2e4f7``: the
-netlists and SPEF that ``make flat-timing`` wrote from both routed levels of
-the clean clone, which passed in both modes at both corners. We read the
-clock arrival at every register's clock pin in that view, the tiles'
-register files included, in a session of our own at each corner. The
+The insertion delays below come from the flat view of release 1.2's layout:
+the netlists and SPEF that ``make flat-timing`` wrote from both routed
+levels, which passed in both modes at both corners. ``make clock-insertion``
+reads the clock arrival at every register's clock pin in that view, the
+tiles' register files included, in a session of its own at each corner. The
 ranges run from the earliest early to the latest late arrival, with the 5%
 derates. A tile's clock pin is taken at the input of its root buffer, just
-inside the pin. The top's flops are grouped by place: west of tile 0
-(x below 13.392), in the east strip (x above 474.768), and the rest.
+inside the pin. The top's flops are grouped by place: west of tile 0 (x
+below 13.392 um), east of tile 5 (x above 468.720 um), and the rest. The
+spare flops have their clock pins tied and are not counted.
 
 =======================================================  ================  ================
 Path                                                     SS (ps)           FF (ps)
 =======================================================  ================  ================
-``clk`` to the six tile clock pins                       107.1 to 131.4    67.1 to 84.6
-``clk`` to the 7,627 flops of each tile                  350.5 to 457.8    218.0 to 295.5
-``clk`` to the 16 register files of each tile            331.4 to 417.6    206.7 to 271.4
-``clk`` to the top's 1,303 flops west of tile 0          386.6 to 456.8    241.5 to 283.3
-``clk`` to the top's 183 flops in the east strip         387.0 to 446.8    236.4 to 273.0
-``clk`` to the top's other 37 flops                      383.2 to 446.2    238.0 to 279.5
-``reg_clk`` to its 74 flops                              66.9 to 80.4      40.0 to 48.0
+``clk`` to the six tile clock pins                       117.2 to 141.3    74.2 to 90.6
+``clk`` to the 7,627 flops of each tile                  366.7 to 452.2    228.4 to 283.9
+``clk`` to the 16 register files of each tile            364.7 to 451.6    223.3 to 280.9
+``clk`` to the top's 1,343 flops west of tile 0          374.1 to 445.4    225.3 to 271.4
+``clk`` to the top's 217 flops east of tile 5            384.6 to 443.6    228.6 to 266.1
+``clk`` to the top's other 3 flops                       371.4 to 425.1    223.0 to 255.6
+``reg_clk`` to its 74 flops                              71.5 to 85.2      41.6 to 49.8
 =======================================================  ================  ================
 
-At SS the mean arrival, midway between early and late, is 396.1 to 400.1 ps
-at the flops of the six tiles and 420.3 ps at the top's own registers. The
-register files took their clock two tree levels above their register leaf
-in release 1.0, so their mean was about 26 ps earlier,
-370.2 to 374.2 ps. The register files' clock pins are loaded as their
-typical-only model states, so their figures are estimates. The tree builder delays the top's registers to meet
-the tiles' registers, which it sees through the tiles' timing views.
+At SS the mean arrival, midway between early and late, is 408.0 to
+412.8 ps at the flops of each tile and 409.5 ps at the top's 1,563 ``clk``
+flops (252.9 to 257.2 ps and 246.8 ps at FF). The register files' mean,
+406.1 to 410.9 ps at SS, lies within 2 ps of the flops'. In release 1.0
+they took their clock two tree levels above their register leaf and their
+mean was about 26 ps earlier. The register files' clock pins are loaded as
+their typical-only model states, so their figures are estimates. The tree
+builder delays the top's registers to meet the tiles' registers, which it
+sees through the tiles' timing views.
 
-In the same flat view the worst path of the whole block has 56.1 ps of setup
-slack at SS, in the top's own logic from ``u_config.coef[2]`` into the
-filter, and 4.0 ps of hold slack at FF, from ``reg_wdata[9]`` into the
-register port. Between neighbouring tiles the hold slack is at least
-27.9 ps at FF (``make flat-timing`` on the same clone).
+In the same flat view the worst path of the whole block has 51.7 ps of setup
+slack at SS, inside tile 5, and 3.6 ps of hold slack at FF, inside tile 1.
+The top's own logic is no longer the worst at SS since the filter's
+coefficient is held in six copies. Between neighbouring tiles the hold
+slack is at least 41.7 ps at FF (``make flat-timing`` on release 1.2's
+build).
 
 The port budgets are counted from the mean clock arrival at the top's own
 registers, as the SDC states. Sign-off's timing of the top, with the tiles
@@ -174,11 +178,65 @@ that sampled the request, and ``clk`` must run at least four times as fast
 as ``reg_clk``. The request and the acknowledge cross inside the block
 through two-flop synchronizers, so the chip sees only ``reg_clk`` paths.
 
+Revision
+--------
+
+``ID`` reads the block code ``0x4D4C53`` in bits 31:8 over the revision in
+bits 7:0, which is ``0x01`` from release 1.2. Each revision bit is the
+output of a tie cell of its own, ``u_config.g_revision[b].u_bit.g_tie.u_tie``
+(TIEHI for a 1, TIELO for a 0). Beside each stands a spare tie cell of the
+other value, ``spare_rev<b>_tielo`` or ``spare_rev<b>_tiehi``, so a
+metal-only revision of the block sets any revision by moving the changed
+bits' nets from their tie cells to these spares. The chip tells such a
+revision from ``ID`` alone, and its floorplan, pins and timing models stay
+those of the base.
+
+Metal-only changes
+------------------
+
+Both levels carry 24 spare groups (*Nebo-MLSE design plan*, section Spare
+cells), whose cells and places the flow lists in
+``build/LEVEL/place/spares.csv``. A late fix of function is made on a copy
+of the routed base as follows.
+
+1. Change the RTL and synthesize it. No tool computes the patch: compare
+   the changed registers' fan-in cones with the base's netlist and map the
+   difference onto spare cells near the logic that they join.
+2. Write the change as a script of ``eco_connect``, ``eco_disconnect`` and
+   ``eco_new_net`` calls (``flow/common/metal_eco.tcl``), one for each pin
+   that moves. The stage stops if the change adds or removes a cell.
+3. A spare flop that stands for a register of the changed RTL takes its
+   clock from a leaf net of that register's clock, behind the same clock
+   gate. Take the net from the clock pin of the register that it copies, or
+   of one in the same enable domain (``eco_net_of REGISTER CLK``), never from
+   the nearest leaf. Beside a capture or reversal buffer the nearest leaf is
+   a clock gate's output that runs in a few cycles of each frame, and beside
+   the register port it may be ``reg_clk``, which would make an unlisted
+   crossing. A spare flop stays off the chains unless it copies a chained
+   register, in which case it takes that register's scan input and enable
+   so that it holds the same bit in shift.
+4. ``make metal-eco-LEVEL`` runs the change on the routed base, removes the
+   touched nets' wires, routes them again and writes the result as the
+   flow variant ``metal_eco`` with its GDS (``build/LEVEL/metal_eco``). The
+   base itself is not written.
+5. ``make signoff-metal-LEVEL`` judges it: the sign-off's frozen check with
+   the base layers, the pins, their order and the outline kept, together
+   with equivalence, the RTL check, routing, DRC, LVS and timing. For a
+   change of function, equivalence and the RTL check compare against the
+   changed RTL, in a scratch copy of the project.
+6. ``scripts/wiring_diff.py`` lists the nets rerouted and the layers whose
+   wiring changed, which decides the masks of the revision.
+
+The qualifying changes of release 1.2 are recorded in
+``runs/release_1_2.rst``.
+
 Scan
 ----
 
 Every flop is a scan flop, and the clock gates take ``scan_en`` as their
-test enable, so every flop shifts. ``scan_en`` high selects the shift mode,
+test enable, so every flop shifts. The spare flops are the exception: 24 in
+each tile and 24 in the top (``spare_g*_flop``) have their clock, data, scan
+input and enable tied low and stand on no chain. ``scan_en`` high selects the shift mode,
 in which ``clk`` and ``reg_clk`` both run at 10 ns.
 
 ===========  ===========  ==============  ==================================================

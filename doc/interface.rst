@@ -72,6 +72,10 @@ Address  Name        Type  Reset       Content
 0x08     LATENCY     RO    ``L``       bits 7:0, the constant ``L``
 =======  ==========  ====  ==========  ================================================================
 
+The revision in ``ID`` bits 7:0 is set in metal. It reads 0x01 in this
+release, and a metal-only revision of the block may change it (see the
+integration notes, section Revision).
+
 ``level[4a + a']`` is the expected whitened sample for symbol ``a`` after symbol
 ``a'``, 7 bits signed. The reset values are the nominal levels -42, -14, 14 and 42
 for ``a`` = 0 to 3, whatever ``a'``: LEVEL0 0x56565656, LEVEL1 0x72727272, LEVEL2

@@ -248,6 +248,13 @@ and the levels, which follows the registers in every cycle in which
 reads back at once but takes effect only after the next disable has drained the
 pipeline. The levels reach the tiles over the same chain as the samples.
 
+From release 1.2 the frozen coefficient is held in six equal copies, one for
+each group of three filter lanes. One copy of each bit drove the 36 partial
+products of all 18 lanes through a buffer tree of ten levels, and that path,
+launched from the copy's gated clock, was the top's worst in release 1.1 at
++20.2 ps (``top-25``). A copy placed among its lanes drives a sixth of those
+loads.
+
 Resets
 ------
 
@@ -339,7 +346,9 @@ clock by that port's enable leaves 56/128 of that power.
 Each register file's wrapper (``rtl/lib/mlse_sram_64x64.sv``) therefore has
 two clock gates: one on ``wclk`` enabled by the write enable and one on
 ``rclk`` enabled by the read enable, both with ``scan_en`` as the test
-enable, so that the clock runs in shift as before. The register file acts
+enable, so that the clock runs in shift as before. From release 1.2 both are
+the design's clock-gate wrapper (``mlse_clock_gate``) at a drive of 4, as
+every other clock gate is the same wrapper at a drive of 1. The register file acts
 only on an edge with the port enable high, in its model and its view, so the
 stored words and the read data are those of the ungated clock, cycle for
 cycle. The gates' latches are not scan flops.
@@ -439,6 +448,9 @@ die is narrower than the 515 um first planned.
   so the six tiles draw about 0.4 W over 0.11 mm2, 0.58 A on each rail. The
   grid was sized for release 1.0, whose tiles drew 148.3 mW each with
   ungated register-file clocks and 1.5 mW added to each register file.
+  Release 1.1's whole sign-off read 1.93% on ``VDD`` and 2.07% on ``VSS`` at
+  the top (``top-22``), within its share, so the drop item that stood open in
+  release 1.0 passed and both levels gave SIGNOFF PASS.
 - The top's drop is judged with ideal supplies on its M9 straps every 12.5 um
   across and 25 um along the die for each rail (342 points a rail). They stand
   for the chip's own grid, which must join every second M9 strap of each rail
@@ -495,6 +507,81 @@ from the function alone: no logic is added to reach a size, and no function
 is cut to save one. The five-engine figures are from synthesis only, since
 no five-engine tile was placed.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare groups, so that a late fix of
+function can be made in metal alone. A group holds the cells that a fix of
+control logic usually needs (gating a valid or an enable, a status bit, a
+decode), with a tie cell of each value of its own:
+
+==========  =====  ==========================================
+Cell        Count  Input tie
+==========  =====  ==========================================
+INVx2       2      low
+NAND2x1     2      high
+NOR2x1      2      low
+AOI22x1     1      high
+OAI22x1     1      low
+XOR2x1      1      low
+BUFx4       1      low
+SDFHx1      1      low, clock and scan enable included
+TIELOx1     1      --
+TIEHIx1     1      --
+==========  =====  ==========================================
+
+Every spare input is tied to the group's own tie cells and every output is
+left open. NAND and AOI inputs tie high and the rest low, so that both tie
+cells have loads. The flop is the design's scan flop, with its clock pin
+tied low, off the clock tree, so the tree and its skew are those of a design
+without spares. A group takes 5.51 um of row (1.49 um2). It is placed at
+most 1.8 um along each row, so its cells lie in four rows within about
+1.8 x 1.1 um.
+
+The tile's logic rows cover about 11,000 um2 of its 14,814 um2 core once the
+16 register files and their halos are taken out. Twenty-four groups give one
+group for about 460 um2, a pitch of about 21 um each way. They stand in
+three columns, at a sixth, a half and five sixths of the core's width
+(23.3 um apart), and in two rows for each band, at the middle of the logic
+rows above and below the band's register files. The rows are 40.5 um apart
+across a register-file row and 13 um apart across a band edge. No group
+stands over a register file or in the channels beside its pins. The
+farthest logic cell lies 31.5 um (Manhattan) from a group centre, at the east
+edge beside band 0's register files (``make check-spares``). The 24 groups
+add 35.7 um2, 0.6% of the tile's 6,191 um2 of standard cells in release 1.1.
+
+The top's own logic lies in its two strips. Eleven groups stand along each
+strip, 224.64 / 11 = 20.4 um apart and centred on the strip, so no cell of a
+strip is more than 10.2 um along and a strip's width across from a group
+centre. Two more stand in the rows above tile 0 beside the register pins.
+The strips keep release 1.1's widths (7.344 um west and 4.320 um east), so
+the tiles and the east pins do not move, and the 36 um2 of spares and
+revision cells raise the strips' utilization instead. The top's farthest
+logic cells are the repair buffers in the channels between tiles, up to
+245.5 um from a group, where no fix of function is expected.
+
+The groups are placed by ``flow/common/spare_cells.tcl`` after global
+placement and before detailed placement. The level's own script finds the
+rows, macros and pins by query and gives the group centres. Each cell goes
+on free sites of the nearest row, is fixed, and is set ``dont_touch`` with
+its tie nets, so that no repair, resize or buffering takes it. Because the
+flops' clock pins are tied, the tree builder never sees them. The placing
+script writes ``spares.csv``, against which ``make check-spares`` counts the
+spares by type and place on each routed layout.
+
+Revision
+~~~~~~~~
+
+``ID`` bits 7:0 are the revision, 0x01 in release 1.2. Each bit is driven by
+a tie cell of its own inside an ``mlse_tie_bit`` wrapper (TIEHI for a 1,
+TIELO for a 0), which synthesis keeps as a cell because the wrapper
+instantiates the kit's cell, and which the flow keeps from every repair.
+The eight cells stand at the centre of the register port's core half, each
+with a spare tie cell of the other value within 5 um (about 2 um on the
+layout). A metal-only change sets any revision by moving each changed bit's
+net from its tie cell to the spare beside it. The block code in bits 31:8 is
+ordinary constant logic.
+
 RTL freeze
 ----------
 
@@ -503,6 +590,12 @@ reason from a report, a review or a failing test, named in its commit message.
 Release 1.1 changed the register files' wrapper and the engine's connection
 to it (``ac7af71``), for the power report of ``tile-13`` (section
 Register-file clock gates), and kept the tile's frozen outline.
+Release 1.2 changed three things, each for a finding of release 1.1: the
+register files' clock gates moved behind the clock-gate wrapper at a drive
+of 4 (``3342134``), the frozen coefficient was held in six copies for the
+top's worst path (``2bba8ae``, section Configuration), and the ID's
+revision bits moved onto tie cells (``c410145``, section Spare cells). The
+function and both outlines did not change.
 The routed sizes at the freeze come from the whole sign-off runs recorded in
 ``runs/signoff.csv``.
 

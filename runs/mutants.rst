@@ -581,14 +581,124 @@ windows at lane 6, so ``start_lane_0`` is low and the engine control loads
 ``fill_pending`` is set, which the reset clears and only a burst end sets, so
 ``fill_long`` is 1 whenever ``fill_write`` is. The same holds in tile 5.
 
-Survivor 13 is not equivalent. It marks tile 1's leading warm-up entries as
-accepted samples when they come from the history, which happens when the
-first body cycle of a tile-1 window is not accepted. Where no cycle has been
-accepted since the core reset, the plan's section *Capture and warm-up* wants
-those entries empty, and the mutant fills them with samples from before the
-reset. A probe added to a scratch copy of the capture buffer, and not kept,
-saw that case 12 times in ``test=core_reset``, yet no LLR word differs: in
-those windows the first body entries are empty too, and the forward metrics
-that the stale warm-up changes did not change any LLR at that run's channel.
-This was not traced further. The bench is locked for this release, so no run
-was added for it; it stands among the known limits of the bench.
+Survivor 13 is not equivalent. After a core reset it changes LLRs only when
+the levels depend on the previous symbol, and no run of the bench sets such
+levels at that point. The register feeds only the leading warm-up of tile
+1's capture buffers (``rtl/tile/mlse_capture_buffer.sv``, lines 216 to
+235). Tile 1
+starts its windows at lane 12, in frame cycles 2, 18, 34 and 50. When the
+start cycle is accepted, all eight entries are taken from its lanes 4 to 11.
+Only when it is empty are they taken from ``history_data``, with
+``history_valid`` as their valid bit (line 234). The fault therefore changes
+a capture write only in a window whose start cycle is empty and follows no
+accepted cycle since the core reset. Entries 0 to 7 are then marked valid and
+hold lanes 10 to 17 of the last cycle accepted before the reset, because
+``history_data`` has no reset (``rtl/tile/mlse_tile.sv``, lines 122 to 126),
+or its power-up content. The *Nebo-MLSE design plan* (section Capture and
+warm-up) and the *Nebo-MLSE interface* (section Resets) require them to be
+empty.
+
+The output stage zeroes the LLRs of every cycle that was not accepted. Such a
+window can therefore reach an output word only when the first cycle accepted
+after the reset is its start cycle plus 1, 2 or 3, which is frame cycle 3, 4
+or 5 modulo 16. Its first valid entry ``k0`` is then 14, 32 or 50, and
+entries 8 to ``k0 - 1`` are empty.
+
+The warm-up entries reach the LLRs through ``alpha`` alone:
+
+- ``alpha_clear`` zeroes the forward metrics before entry 0
+  (``rtl/tile/mlse_engine_control.sv``, line 119), and nothing clears them
+  after the warm-up.
+- Entries 0 to 7 are never written to the window memory (line 120), and the
+  backward pass runs from entry 63 down to entry 8 (line 169), so ``beta`` is
+  not changed.
+- The empty entries up to ``k0`` are hold steps
+  (``rtl/tile/mlse_branch_metrics.sv``, lines 381 and 382). At ``k0`` the
+  design holds ``alpha`` at 0 in every state and the fault holds the
+  ``alpha_8`` of the stale samples, which spans at most 63.
+
+When no valid entry's metric depends on the previous symbol ``a'``, the LLRs
+do not change. The first valid step gives ``m + gamma(a)`` in state ``a``,
+where ``m`` is the smallest state of ``alpha_8``, and the design gives
+``gamma(a)``. The recursion commutes with adding one constant to all four
+states, also modulo 256, since the spans stay within 63 and 126. Every later
+``alpha`` therefore differs from the design's by the same ``m``, every
+``S(a)`` of an entry moves by ``m``, and both differences ``D`` are
+unchanged. The reset levels (-42, -14, 14 and 42 whatever ``a'``,
+``rtl/top/mlse_config.sv``, line 60) are of this kind, and a core reset
+restores them in the registers and in the frozen copy. ``test=core_reset``
+and ``test=random`` accept their cycles after a core reset at the reset
+levels, and ``test=reset_handshake`` at those of a channel without a tap.
+This proves that the fault cannot change an LLR in any run of the bench after
+a core reset, and it explains the 12 windows that the earlier probe found in
+``test=core_reset``.
+
+Levels that depend on ``a'`` make it visible. The stale ``alpha_8`` then
+favours the symbol of entry 7 as the predecessor of entry ``k0``, and the
+LLRs of the first accepted lanes change. The case is as follows:
+
+- Run traffic through a channel whose trailing tap the filter leaves in the
+  levels, and accept at least one cycle. We used ``channel_setup(12, 32, 0)``,
+  a tap of half a symbol step with ``COEF`` at 0.
+- Assert a core reset.
+- With ``CTRL.enable`` still 0, write ``COEF`` and ``LEVEL0`` to ``LEVEL3``
+  again, so that the frozen copy takes them.
+- Write 1 to CTRL, so that the first accepted cycle is frame cycle 3, 4 or 5
+  modulo 16, and keep accepting to the end of that window.
+
+The phase of the first accepted cycle follows from the reset length and the
+``reg_clk`` edge that serves the CTRL write, so a run can sweep the length.
+We added such a run to a scratch copy of the bench, and did not keep it. It
+gives 32 resets of 20 + ``i`` edges, each followed by the five writes, the
+CTRL write and 300 cycles of traffic, and we ran it with ``i`` from 0 and
+from 32. The first
+accepted cycles spread over cycles 1192 to 1215, one ``reg_clk`` period. The
+simulator ran the design and a copy with ``survivor_13_history_valid.patch``
+applied:
+
+==============  ==================  =================  ===========================
+Copy            Levels after reset  Resets in phase    Result
+                                    3 to 5 of 16
+==============  ==================  =================  ===========================
+design          written again       6 of 64            pass, no wrong word
+patched         written again       6 of 64            fail after all 6, 6 words
+                                                       and 13 lanes wrong
+design          left at reset       9 of 64            pass, no wrong word
+patched         left at reset       9 of 64            pass, no word differs from
+                                                       the design
+==============  ==================  =================  ===========================
+
+Each wrong word is the first word accepted after its reset, and only lanes
+0 to 2 differ:
+
+.. code-block:: text
+
+   ERROR run reset_levels at 33973000: LLR mismatch after edge 39998 (epoch 22 cycle 1204) lane 0: expected b1 5 b0 -10, got b1 -31 b0 5
+   ERROR run reset_levels at 24074000: LLR mismatch after edge 28324 (epoch 15 cycle 1203) lane 0: expected b1 -5 b0 -15, got b1 -31 b0 6
+
+Built as ``make survivors`` builds the bench, with every register starting
+at a random value, the first sweep gave the same five errors.
+
+Power-up is the same case, with the register's power-up content in place of
+the stale samples. On the four-state simulator the unchanged bench's
+``test=core_reset`` already fails on the patched copy. Its first cycle after
+power-up is accepted in cycle 789, which is 5 modulo 16, at the reset levels,
+and lanes 0 to 5 of its word come out unknown:
+
+.. code-block:: text
+
+   ERROR run core_reset at 848000: unknown output after edge 999
+   ERROR run core_reset at 23540000: measured latency 141, LATENCY register 140
+
+The second error follows from the first, as the unknown word is not counted
+as valid. The unknown comes from ``history_data``, which nothing has written
+since power-up. At the reset levels any value in its place leaves the LLRs
+unchanged by the argument above, and the same run built as
+``make survivors`` builds it matched the design in every word. With levels
+that depend on ``a'`` written before the first CTRL write, as most other runs
+do, that content would reach the LLRs in the same phases. Those ten runs passed on the patched copy on the
+four-state simulator, and no unknown word came out of them.
+
+The bench is locked for this release, so no run was added for it, and the
+case above stands among the known limits of the bench. We did not run the
+patched copy on the tile's own bench or at gate level.
