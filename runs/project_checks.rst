@@ -28,3 +28,28 @@ alone so far.
 The GDS reader of ``check_macros.py`` first failed on the kit's own cell GDS,
 which is padded with zeros after its end-of-library record. It now stops at
 that record, and a file without one fails.
+
+Release 1.2 checks
+------------------
+
+The checks that release 1.2 added or changed were run once on a copy of a
+routed DEF of ``4dae8c5`` made to fail, and once on the layouts themselves,
+where all pass.
+
+======================  ===========================================  =================================
+Check                   Bad input                                    Result
+======================  ===========================================  =================================
+check_spares.py         tile DEF with ``spare_g05_xor`` taken out    FAIL, missing, and its nets name
+                        of the components                            a cell that is not a component
+check_spares.py         tile DEF with ``spare_g05_flop`` moved       FAIL, moved, and its group spread
+                        20 um east                                   over 20.22 um (limit 3 um)
+check_spares.py         top DEF with ``spare_rev3_tiehi`` turned     FAIL, resized
+                        into a TIELO
+check_spares.py         the top's first layout, whose groups g00     FAIL, groups spread into rows of
+                        to g10 went into rows of the channel         the channel
+check_floorplan.py      placed tile with 23 spare flops expected     FAIL, 24 spare flops, 23 expected
+======================  ===========================================  =================================
+
+The first of these made the script stop with a Python error on the missing
+cell, which is a failure but not a report. It now names the cell and fails
+in the usual way.

@@ -457,6 +457,9 @@ def check(args):
     dbu = design.dbu or 1000
     components = design.components
 
+    def label(key):
+        return components[key][0] if key in components else f"{key} (named by a net, not a component)"
+
     def microns(value):
         return f"{value / dbu:.4f}".rstrip("0").rstrip(".")
 
@@ -592,11 +595,11 @@ def check(args):
                         if other is None:
                             failures.append(f"tie: net {net} of {name} reaches port {other_pin}")
                         elif other not in members_keys:
-                            failures.append(f"tie: net {net} of {name} reaches {components[other][0]} {other_pin}, "
+                            failures.append(f"tie: net {net} of {name} reaches {label(other)} {other_pin}, "
                                             f"outside {group}")
                         elif direction(other, other_pin) != "INPUT":
                             failures.append(f"tie: net {net} of {name} has a second driver "
-                                            f"{components[other][0]} {other_pin}")
+                                            f"{label(other)} {other_pin}")
                 continue
             for pin in inputs:
                 connected = net_of(key, pin)
@@ -615,7 +618,7 @@ def check(args):
                 if not drivers:
                     failures.append(f"floating: {name} {pin} is on net {net}, which has no driver")
                 else:
-                    text = ", ".join(f"port {other_pin}" if other is None else f"{components[other][0]} {other_pin}"
+                    text = ", ".join(f"port {other_pin}" if other is None else f"{label(other)} {other_pin}"
                                      + ("" if direction(other, other_pin) else " (no LEF pin)")
                                      for other, other_pin in drivers)
                     failures.append(f"untied: {name} {pin} is on net {net}, driven by {text}, "
