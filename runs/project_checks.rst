@@ -48,6 +48,8 @@ check_spares.py         top DEF with ``spare_rev3_tiehi`` turned     FAIL, resiz
 check_spares.py         the top's first layout, whose groups g00     FAIL, groups spread into rows of
                         to g10 went into rows of the channel         the channel
 check_floorplan.py      placed tile with 23 spare flops expected     FAIL, 24 spare flops, 23 expected
+gds_compare.py          the tile's base GDS against its scratch      DIFFER at record 69,016, an XY
+                        metal-only change                            record
 ======================  ===========================================  =================================
 
 The first of these made the script stop with a Python error on the missing
