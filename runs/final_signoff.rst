@@ -36,8 +36,8 @@ beside the top's ``drc``.
   ``scan-tile`` (16 chains), ``scan-top`` (17 chains), ``flat-timing``
   (worst flat hold 3.7 ps at FF, at the inputs; flat and abstract within
   1.3 ps) and ``ir-spread`` (1.389% on ``VDD``, 1.175% on ``VSS``).
-- The reports are ``runs/signoff_mlse_tile.txt`` and
-  ``runs/signoff_nebo_mlse.txt``.
+- The reports are ``runs/signoff_mlse_tile_1_1.txt`` and
+  ``runs/signoff_nebo_mlse_1_1.txt``.
 
 Release runs on 3379e27
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,7 +57,7 @@ block's own bench alone, with survivors 8, 16 and 100, and passed its
 30 (7 others proved equivalent, one set aside and redrawn) and 18 of 20 in
 control logic, passed its ``drc`` on the same 221 windows in 4,471 s, and
 its ``record`` check. The reports are
-``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
+``runs/release_mlse_tile_1_1.txt`` and ``runs/release_nebo_mlse_1_1.txt``.
 
 The top's ``drc`` ran once more under ``--seed 2`` on this layout, in its
 own output folder beside the top's release run

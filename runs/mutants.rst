@@ -702,3 +702,32 @@ four-state simulator, and no unknown word came out of them.
 The bench is locked for this release, so no run was added for it, and the
 case above stands among the known limits of the bench. We did not run the
 patched copy on the tile's own bench or at gate level.
+
+Release 1.2
+-----------
+
+The mutant checks of release 1.2's clean run (``tile-26``, ``top-31``) and
+of its release runs drew from the RTL with the clock-gate wrapper at both
+drives, the six coefficient copies and the revision's tie cells. Both levels
+passed both bars. The survivors are:
+
+.. code-block:: text
+
+   note: survivor 9 (all): rtl/lib/mlse_clock_gate.sv:12: g_engine[3].u_engine.u_memory.u_bank1_low.u_read_gate.enable stuck at 1 at pin ENA of g_engine[3].u_engine.u_memory.u_bank1_low.u_read_gate.g_icg.u_icg
+   note: survivor 14 (all): rtl/lib/mlse_clock_gate.sv:12: g_tile[0].u_tile.g_engine[0].u_engine.u_memory.u_bank0_high.u_read_gate.test_enable inverted at pin SE of g_tile[5].u_tile.g_engine[2].u_engine.u_memory.u_bank0_high.u_write_gate.g_icg.u_icg
+
+together with the tile's 8, 102 and 107 and the top's control survivors 98
+and 100, all of release 1.0 and proved above, and the tile's control
+survivor 100 in its release run, which counts the block's own bench alone.
+
+Survivors 9 and 14 are faults of the kind of survivor 16 above. Survivor 9
+holds one read gate's enable at 1, and survivor 14 inverts one write
+gate's test enable, which is then 1 outside shift. Either gate then passes
+every edge of ``clk`` to its register file's clock pin. The register file
+writes only on an edge of ``wclk`` with ``wen_in`` high and reads only on an
+edge of ``rclk`` with ``ren_in`` high, in its model and its view, and those
+enables are the gates' own enables, so no stored word or read data
+changes. In shift mode survivor 14's gate follows its enable alone, and no
+register file is on a chain. Only the clock-pin power of one register file
+changes, as for survivor 16. The bench is locked for this release and was
+not changed for them.
