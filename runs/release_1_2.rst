@@ -36,7 +36,7 @@ The top's worst path
 The top's setup slack at SS fell from +64.1 ps in release 1.0 to +20.2 ps in
 release 1.1. Both releases' layouts were rebuilt from their commits
 (``4987731`` and ``3379e27``) and timed at SS by ``make
-timing-top-final``. In both the worst path runs from a bit of the frozen
+timing-top-final`` (``top-33``, ``top-34``). In both the worst path runs from a bit of the frozen
 coefficient, through the buffer tree of its 36 partial-product loads in the
 filter's 18 lanes, to the filter's first stage. The clock reaches the
 coefficient register at 454.8 ps and 446.4 ps, so the clock did not change

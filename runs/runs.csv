@@ -48,12 +48,14 @@ top-25,nebo_mlse,3379e27,whole sign-off passed in make signoff from a clean chec
 tile-22,mlse_tile,3379e27,release run passed on the build of tile-21,64.0,0.0,4.0,0,0,9937,final_signoff.rst
 top-26,nebo_mlse,3379e27,release run passed on the build of top-25,20.2,0.0,3.6,0,0,92275,final_signoff.rst
 top-27,nebo_mlse,3379e27,drc under --seed 2 on the layout of top-25 passed,not timed,not timed,not timed,0,0,not measured,final_signoff.rst
-tile-23,mlse_tile,c410145,whole sign-off passed on the build of 4dae8c5 with 24 spare groups,71.9,0.0,3.3,0,0,9886,release_1_2.rst
-top-28,nebo_mlse,c410145,sign-off without drc and mutants on the build of 4dae8c5 passed all but record; figures recorded from it,76.6,0.0,4.0,0,not checked,92342,release_1_2.rst
-tile-24,mlse_tile,c410145,frozen check of pins pin order and outline against release 1.1's layout rebuilt from 3379e27 passed,not timed,not timed,not timed,0,not checked,not measured,release_1_2.rst
-top-29,nebo_mlse,c410145,frozen check of pins pin order and outline against release 1.1's layout rebuilt from 3379e27 passed,not timed,not timed,not timed,0,not checked,not measured,release_1_2.rst
-tile-25,mlse_tile,c410145,scratch metal-only change (a register cloned onto spare_g14_flop) passed all 13 checks run with base layers pins and outline frozen,71.9,0.0,3.3,0,0,9886,release_1_2.rst
-top-30,nebo_mlse,c410145,scratch metal-only change (revision 0x02 on spare tie cells) passed all 13 checks run against a scratch RTL with that revision and the base frozen,76.6,0.0,4.0,0,0,92342,release_1_2.rst
-tile-26,mlse_tile,c410145,whole sign-off passed in make signoff from a clean checkout of 10871ce,71.9,0.0,3.3,0,0,9886,release_1_2.rst
-top-31,nebo_mlse,c410145,whole sign-off passed in make signoff from a clean checkout of 10871ce,76.6,0.0,4.0,0,0,92342,release_1_2.rst
-tile-27,mlse_tile,c410145,release run passed on the build of tile-26,71.9,0.0,3.3,0,0,9886,release_1_2.rst
+tile-23,mlse_tile,4dae8c5,whole sign-off passed on the build of 4dae8c5 with 24 spare groups,71.9,0.0,3.3,0,0,9886,release_1_2.rst
+top-28,nebo_mlse,4dae8c5,sign-off without drc and mutants on the build of 4dae8c5 passed all but record; figures recorded from it,76.6,0.0,4.0,0,not checked,92342,release_1_2.rst
+tile-24,mlse_tile,4dae8c5,frozen check of pins pin order and outline against release 1.1's layout rebuilt from 3379e27 passed,not timed,not timed,not timed,0,not checked,not measured,release_1_2.rst
+top-29,nebo_mlse,4dae8c5,frozen check of pins pin order and outline against release 1.1's layout rebuilt from 3379e27 passed,not timed,not timed,not timed,0,not checked,not measured,release_1_2.rst
+tile-25,mlse_tile,4dae8c5,scratch metal-only change (a register cloned onto spare_g14_flop) passed all 13 checks run with base layers pins and outline frozen,71.9,0.0,3.3,0,0,9886,release_1_2.rst
+top-30,nebo_mlse,4dae8c5,scratch metal-only change (revision 0x02 on spare tie cells) passed all 13 checks run against a scratch RTL with that revision and the base frozen,76.6,0.0,4.0,0,0,92342,release_1_2.rst
+tile-26,mlse_tile,10871ce,whole sign-off passed in make signoff from a clean checkout of 10871ce,71.9,0.0,3.3,0,0,9886,release_1_2.rst
+top-31,nebo_mlse,10871ce,whole sign-off passed in make signoff from a clean checkout of 10871ce,76.6,0.0,4.0,0,0,92342,release_1_2.rst
+tile-27,mlse_tile,10871ce,release run passed on the build of tile-26,71.9,0.0,3.3,0,0,9886,release_1_2.rst
+top-33,nebo_mlse,4987731,release 1.0's top rebuilt from 4987731 and timed at SS in the flow for the coefficient path,56.1,0.0,not timed,0,not checked,not measured,release_1_2.rst
+top-34,nebo_mlse,3379e27,release 1.1's top rebuilt from 3379e27 and timed at SS in the flow for the coefficient path,17.2,0.0,not timed,0,not checked,not measured,release_1_2.rst
