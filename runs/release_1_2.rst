@@ -323,3 +323,8 @@ What failed or went unchecked
   which also rerouted neighbouring nets. No net was held, so the masks of a
   later metal-only release are those that ``scripts/wiring_diff.py`` names
   for its change, not only the change's own nets.
+- The four-state reset check (``tests/run_xprop.sh``) and the benches run
+  on the RTL, which holds no spare cells. A spare flop's clock is tied, so
+  in a four-state view it holds an unknown value for ever, but its output
+  is open and drives nothing. The scan records name the spare flops, and
+  the floorplan check counts them as off the chains.
