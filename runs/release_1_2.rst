@@ -304,6 +304,14 @@ by the block's own bench alone. The top's release run (``top-32``) had not ended
 ``runs/signoff_mlse_tile.txt``, ``runs/signoff_nebo_mlse.txt`` and
 ``runs/release_mlse_tile.txt``.
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a clean clone of ``63f26d3`` with an empty ``HOME`` and
+build folder, while the top's release run shared the machine, and passed
+20 of 20 steps in 2,358 s. The commits after it change records and
+documents only.
+
 What failed or went unchecked
 -----------------------------
 
