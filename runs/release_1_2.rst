@@ -298,11 +298,14 @@ each in its own output folder:
 .. code-block:: text
 
    SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nebo_mlse: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The tile's release run (``tile-27``) left survivors 8, 9, 100, 102 and 107
-by the block's own bench alone. The top's release run (``top-32``) had not ended when this record was written. The reports are
-``runs/signoff_mlse_tile.txt``, ``runs/signoff_nebo_mlse.txt`` and
-``runs/release_mlse_tile.txt``.
+by the block's own bench alone. The top's release run (``top-32``) drew the
+same mutants as its whole run, with survivors 14, 98 and 100, passed its
+``drc`` on the same 221 windows in 3,393 s, and its ``record`` check. The
+reports are ``runs/signoff_mlse_tile.txt``, ``runs/signoff_nebo_mlse.txt``,
+``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
 
 Continuous integration
 ----------------------

@@ -59,3 +59,4 @@ top-31,nebo_mlse,10871ce,whole sign-off passed in make signoff from a clean chec
 tile-27,mlse_tile,10871ce,release run passed on the build of tile-26,71.9,0.0,3.3,0,0,9886,release_1_2.rst
 top-33,nebo_mlse,4987731,release 1.0's top rebuilt from 4987731 and timed at SS in the flow for the coefficient path,56.1,0.0,not timed,0,not checked,not measured,release_1_2.rst
 top-34,nebo_mlse,3379e27,release 1.1's top rebuilt from 3379e27 and timed at SS in the flow for the coefficient path,17.2,0.0,not timed,0,not checked,not measured,release_1_2.rst
+top-32,nebo_mlse,10871ce,release run passed on the build of top-31,76.6,0.0,4.0,0,0,92342,release_1_2.rst
