@@ -19,7 +19,7 @@ help:
 	@echo "make signoff       every level rebuilt and signed off"
 
 # FUNCTION
-bench:
+bench: rtl-1.3
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only lock,design,bench,coverage --out build/signoff/bench_nebo_mlse -j $(JOBS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage --out build/signoff/bench_mlse_tile -j $(JOBS)
 
@@ -30,7 +30,7 @@ layout-tile: final-tile
 layout-top: final-top
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only placement,macros,grid,routing --out build/signoff/layout_nebo_mlse -j $(JOBS)
 
-mutants:
+mutants: rtl-1.3
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only mutants --out build/signoff/mutants_nebo_mlse -j $(JOBS)
 
 # LAYOUT

@@ -56,14 +56,16 @@ Registers
 ---------
 
 Addresses not listed read 0 and ignore writes. Writes to read-only registers are
-ignored. Unused bits read 0.
+ignored. Unused bits read 0. ``STATUS`` bit 1 is write-one-to-clear, and every
+other bit of ``STATUS`` ignores writes.
 
 =======  ==========  ====  ==========  ================================================================
 Address  Name        Type  Reset       Content
 =======  ==========  ====  ==========  ================================================================
-0x00     ID          RO    0x4D4C5301  block code 0x4D4C53 in bits 31:8, revision 0x01 in bits 7:0
+0x00     ID          RO    0x4D4C5302  block code 0x4D4C53 in bits 31:8, revision 0x02 in bits 7:0
 0x01     CTRL        RW    0           bit 0 ``enable``
 0x02     STATUS      RO    1           bit 0 ``idle``: ``enable`` is 0 and no accepted cycle is in flight
+                     W1C   0           bit 1 ``saturated``: the filter clamped a lane of an accepted cycle
 0x03     COEF        RW    0           bits 7:0, filter coefficient ``c``, signed, units of 1/64
 0x04     LEVEL0      RW    see below   ``level[i]`` in bits ``8i+6:8i``, i = 0..3
 0x05     LEVEL1      RW    see below   ``level[4+i]`` in bits ``8i+6:8i``
@@ -72,7 +74,7 @@ Address  Name        Type  Reset       Content
 0x08     LATENCY     RO    ``L``       bits 7:0, the constant ``L``
 =======  ==========  ====  ==========  ================================================================
 
-The revision in ``ID`` bits 7:0 is set in metal. It reads 0x01 in this
+The revision in ``ID`` bits 7:0 is set in metal. It reads 0x02 in this
 release, and a metal-only revision of the block may change it (see the
 integration notes, section Revision).
 
@@ -83,6 +85,35 @@ for ``a`` = 0 to 3, whatever ``a'``: LEVEL0 0x56565656, LEVEL1 0x72727272, LEVEL
 
 A cycle is *in flight* from the edge that accepts it until the edge after which its
 LLRs are at ``out_llr``.
+
+Saturation flag
+---------------
+
+The filter clamps a whitened sample that falls outside -64 to 63 to the nearer
+rail (see :doc:`plan`, Whitening filter). ``STATUS.saturated`` tells software
+that this happened to at least one lane of at least one accepted cycle since
+the flag was last cleared. LLR quality falls with every clamped sample, so a
+set flag means that the equalizer's scale breaks the limit above.
+
+- The flag is set by every accepted cycle in which the filter clamped the
+  output of any lane, at either rail. A cycle that was not accepted never sets
+  it, whatever its samples.
+- With the clamped cycle accepted at edge ``n``, the flag is set at edge
+  ``n+3``. A read served at edge ``n+4`` or later returns it, and a read served
+  at edge ``n+3`` does not, unless an earlier cycle set it.
+- A write to ``STATUS`` with bit 1 high, served at edge ``e``, clears the flag
+  at ``e``. A write with bit 1 low leaves it. When a set and a clear fall on the
+  same edge, the set wins, so no clamped cycle is lost.
+- A read served at edge ``e`` returns the flag as it stood before ``e``: a set
+  or a clear at ``e`` shows in the next read.
+- A core reset clears the flag at every reset edge, and a cycle accepted before
+  or at the last reset edge never sets it, however short the reset.
+- A register-port reset leaves the flag as it is.
+
+The core serves a request at the third edge of ``clk`` after the ``reg_clk``
+edge that sampled it, the first two carrying it through the synchronizer, or at
+the first edge after a core reset if that third edge is a reset edge. ``clk``
+and ``reg_clk`` never rise together.
 
 Handshake
 ---------
@@ -171,6 +202,12 @@ Register-port reset (``reg_rst_n``):
   the last reset edge at which the core's acknowledge of the cut-off handshake
   has come back low. That is the first edge after the reset when no handshake
   stood, and at most four edges after it when ``reg_ack`` was high.
+- ``STATUS.saturated`` is kept. A write of 1 to ``STATUS`` that the reset cut off
+  is served after the reset if the master still holds it, whether or not the
+  core served it before, so it clears the flag together with any clamp that
+  arrived in between.
+  Software reads ``STATUS`` after a register-port reset and before it clears the
+  flag.
 
 Accesses in the first cycle after a reset are served normally. After a core reset
 a read returns the reset values. The ``in_valid`` cycle sampled at ``B+2`` is not

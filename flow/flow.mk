@@ -217,10 +217,28 @@ picture-tile-final: $(TILE_FINAL_STAMP)
 
 .PHONY: timing-tile timing-tile-final picture-tile picture-tile-final
 
+# RELEASE 1.3 RTL
+# rtl/ holds release 1.2's frozen RTL, which builds the base. Release 1.3's
+# change is a patch applied to a copy, and the design's file list names the
+# copy.
+RTL_1_3       := build/release_1_3/rtl
+RTL_1_3_STAMP := build/release_1_3/stamp.$(call hash_of,$(wildcard rtl/*.sv rtl/*/*.sv) eco/release_1_3/rtl.patch)
+
+rtl-1.3: $(RTL_1_3_STAMP)
+
+$(RTL_1_3_STAMP):
+	rm -rf build/release_1_3 && mkdir -p build/release_1_3
+	cp -r rtl $(RTL_1_3)
+	patch -s -d build/release_1_3 -p1 < eco/release_1_3/rtl.patch
+	touch $@
+
+.PHONY: rtl-1.3
+
 # TOP
 TOP_DIR      := build/nebo_mlse
 TOP_RESULTS  := $(TOP_DIR)/orfs/results/asap7/nebo_mlse/base
-TOP_RTL      ?= $(call design_files,designs/nebo_mlse.json)
+TOP_RTL_1_3  := $(call design_files,designs/nebo_mlse.json)
+TOP_RTL      ?= $(subst $(RTL_1_3)/,rtl/,$(TOP_RTL_1_3))
 TOP_SDC      := constraints/nebo_mlse.sdc
 
 TOP_SYNTH_STAMP := $(TOP_DIR)/synth/stamp.$(call hash_of,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP))

@@ -13,7 +13,7 @@ test-xprop:
 tests: test-e5 test-e3 test-xprop
 
 # The mutant check's survivors, compared word by word with the design
-survivors:
+survivors: rtl-1.3
 	tests/run_survivors.sh
 
 .PHONY: test-e5 test-e3 test-xprop tests survivors
