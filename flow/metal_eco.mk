@@ -67,7 +67,34 @@ timing-metal-tile: $(TILE_METAL_RESULTS)/6_final.odb
 	$(call slack_met,$(TILE_METAL)/timing_slow.rpt $(TILE_METAL)/timing_fast.rpt)
 	grep -h "slack (" $(TILE_METAL)/timing_slow.rpt $(TILE_METAL)/timing_fast.rpt | tail -n 8
 
-.PHONY: metal-eco-tile metal-eco-top signoff-metal-tile signoff-metal-top timing-metal-tile
+# RELEASE 1.3
+# The new RTL is synthesized on its own, as the reference that equivalence
+# proves the changed top against. The layout is never built from it.
+TOP_SYNTH_1_3 := $(TOP_DIR)/synth_1_3
+TOP_SYNTH_1_3_STAMP := $(TOP_SYNTH_1_3)/stamp.$(call hash_of,$(TOP_RTL_1_3) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP) $(RTL_1_3_STAMP))
+
+synth-top-1.3: $(TOP_SYNTH_1_3_STAMP)
+
+$(TOP_SYNTH_1_3_STAMP): $(RTL_1_3_STAMP) | $(TILE_VIEW_STAMP)
+	rm -rf $(TOP_SYNTH_1_3) && mkdir -p $(TOP_SYNTH_1_3)
+	$(call synth_env,nebo_mlse,$(TOP_SYNTH_1_3),$(TOP_SDC),$(TOP_RTL_1_3),$(TILE_VIEWS)/mlse_tile_slow.lib,mlse_tile) \
+		$(call synthesize,$(TOP_SYNTH_1_3)) > $(TOP_SYNTH_1_3)/synth.log 2>&1 || { tail -30 $(TOP_SYNTH_1_3)/synth.log; exit 1; }
+	touch $@
+
+eq-top-1.3: $(TOP_METAL_RESULTS)/6_final.odb $(TOP_SYNTH_1_3_STAMP)
+	$(call write_netlist,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_METAL)/nebo_mlse_equivalence.v)
+	$(call equivalence,$(TOP_DIR)/equivalence_1_3,nebo_mlse,$(abspath $(TOP_METAL)/nebo_mlse_equivalence.v),$(TOP_SYNTH_1_3)/stages,$(TOP_RTL_1_3),$(EQ_LIBS) $(abspath $(TILE_VIEWS))/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
+
+.PHONY: synth-top-1.3 eq-top-1.3
+
+# Setup at SS and hold at FF of the spare flops that the top's change chained,
+# and of the filter's output registers beside them
+timing-metal-top: $(TOP_METAL_RESULTS)/6_final.odb
+	$(call report_timing,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,$(TOP_METAL)/timing_slow.rpt,,TIMING_ROUTED=1 TIMING_REGISTERS="$$(cat $(TOP_METAL)/chained_spares.txt)")
+	$(call report_timing,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_SDC),$(MACRO_LIB) $(TILE_VIEWS)/mlse_tile_fast.lib,$(TOP_METAL)/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1 TIMING_REGISTERS="$$(cat $(TOP_METAL)/chained_spares.txt)")
+	$(call slack_met,$(TOP_METAL)/timing_slow.rpt $(TOP_METAL)/timing_fast.rpt)
+
+.PHONY: metal-eco-tile metal-eco-top signoff-metal-tile signoff-metal-top timing-metal-tile timing-metal-top
 
 # RELEASE 1.1 LAYOUT
 # Release 1.1's routed layouts, rebuilt from its commit in a clone of its own,
