@@ -27,7 +27,7 @@ bench: rtl-1.3
 layout-tile: final-tile
 	$(SIGNOFF) run signoff/mlse_tile.toml --only placement,macros,grid,routing --out build/signoff/layout_mlse_tile -j $(JOBS)
 
-layout-top: final-top
+layout-top: metal-eco-top
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only placement,macros,grid,routing --out build/signoff/layout_nebo_mlse -j $(JOBS)
 
 mutants: rtl-1.3
@@ -45,7 +45,8 @@ checks: check-floorplan check-macros check-spares
 equivalence: eq-tile eq-top
 
 # CI
-CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top timing-tile-final timing-top-final layout-tile layout-top early-tile early-top checks eq-tile eq-top scan-tile scan-top flat-timing
+CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top metal-eco-top timing-tile-final timing-top-final \
+	timing-metal-top layout-tile layout-top early-tile early-top checks eq-tile eq-top eq-top-1.3 scan-tile scan-top flat-timing
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -63,7 +64,9 @@ handoff: views-tile views-top modes-tile modes-top
 # own check passes: an open item leaves the block not signed off.
 verdict = $(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$(1)/report.json
 
-signoff: views-tile final-top
+# Release 1.3's top is the routed base after the metal-only change, judged
+# against release 1.3's RTL.
+signoff: views-tile final-top metal-eco-top synth-top-1.3
 	@failed=""; \
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS) || failed="$$failed mlse_tile"; \
 	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS) || failed="$$failed nebo_mlse"; \

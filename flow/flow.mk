@@ -351,7 +351,7 @@ picture-top-final: $(TOP_FINAL_STAMP)
 early-tile: $(TILE_PLACE_STAMP)
 	signoff run signoff/mlse_tile.toml --early $(TILE_DIR)/place/mlse_tile.def
 
-early-top: $(TOP_PLACE_STAMP)
+early-top: $(TOP_PLACE_STAMP) synth-top-1.3
 	signoff run signoff/nebo_mlse.toml --early $(TOP_DIR)/place/nebo_mlse.def
 
 # FLOORPLAN AND SCAN TARGETS
@@ -389,7 +389,7 @@ eq-top: $(TOP_FINAL_STAMP)
 
 .PHONY: early-tile early-top check-floorplan check-macros eq-tile eq-top
 
-include flow/handoff.mk
 include flow/metal_eco.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := $(flow_default_goal)

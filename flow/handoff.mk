@@ -1,17 +1,20 @@
 # TOP VIEWS
 # As the tile's, one corner a session, each with the tile's view of the same
-# corner under its six copies.
+# corner under its six copies. The top's views are those of the released
+# layout, release 1.2's base after release 1.3's metal-only change.
+TOP_RELEASE       := $(TOP_METAL_RESULTS)
+TOP_RELEASE_STAMP := $(TOP_METAL_STAMP)
 TOP_VIEWS      := $(TOP_DIR)/views
-TOP_VIEW_STAMP := $(TOP_VIEWS)/stamp.$(call hash_of,$(TOP_FINAL_STAMP) $(TILE_VIEW_STAMP) flow/common/abstract.tcl $(TOP_SDC))
+TOP_VIEW_STAMP := $(TOP_VIEWS)/stamp.$(call hash_of,$(TOP_RELEASE_STAMP) $(TILE_VIEW_STAMP) flow/common/abstract.tcl $(TOP_SDC))
 
 top_view = TIMING_VIEW=1 TIMING_LIBS="$(call corner_libs,$(2)) $(TILE_VIEWS)/mlse_tile_$(1).lib" \
-	DB_FILE=$(TOP_RESULTS)/6_final.odb SDC_FILE=$(TOP_SDC) KIT_DIR=$(KIT_DIR) VIEW_NAME=nebo_mlse \
+	DB_FILE=$(TOP_RELEASE)/6_final.odb SDC_FILE=$(TOP_SDC) KIT_DIR=$(KIT_DIR) VIEW_NAME=nebo_mlse \
 	VIEW_LIB=$(TOP_VIEWS)/nebo_mlse_$(1).lib $(3) \
 	$(PNR_RUN) flow/common/abstract.tcl > $(TOP_VIEWS)/$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
 
 views-top: $(TOP_VIEW_STAMP)
 
-$(TOP_VIEW_STAMP): | $(TOP_FINAL_STAMP) $(TILE_VIEW_STAMP)
+$(TOP_VIEW_STAMP): | $(TOP_RELEASE_STAMP) $(TILE_VIEW_STAMP)
 	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
 	$(call top_view,slow,SS,VIEW_LEF=$(TOP_VIEWS)/nebo_mlse.lef)
 	$(call top_view,typ,TT)
@@ -24,7 +27,7 @@ $(TOP_VIEW_STAMP): | $(TOP_FINAL_STAMP) $(TILE_VIEW_STAMP)
 TILE_MODES      := $(TILE_DIR)/modes
 TOP_MODES       := $(TOP_DIR)/modes
 TILE_MODE_STAMP := $(TILE_MODES)/stamp.$(call hash_of,$(TILE_FINAL_STAMP) flow/common/mode_sdc.tcl $(TILE_SDC))
-TOP_MODE_STAMP  := $(TOP_MODES)/stamp.$(call hash_of,$(TOP_FINAL_STAMP) $(TILE_VIEW_STAMP) flow/common/mode_sdc.tcl $(TOP_SDC))
+TOP_MODE_STAMP  := $(TOP_MODES)/stamp.$(call hash_of,$(TOP_RELEASE_STAMP) $(TILE_VIEW_STAMP) flow/common/mode_sdc.tcl $(TOP_SDC))
 
 mode_sdc = SIGNOFF_MODE=$(4) TIMING_LIBS="$(SS_CELL_LIBS) $(3)" DB_FILE=$(1) SDC_FILE=$(2) \
 	MODE_SDC=$(5)/$(notdir $(basename $(2)))_$(4).sdc $(PNR_RUN) flow/common/mode_sdc.tcl > $(5)/$(4).log 2>&1 \
@@ -39,10 +42,10 @@ $(TILE_MODE_STAMP): | $(TILE_FINAL_STAMP)
 	$(call mode_sdc,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC),$(MACRO_LIB),shift,$(TILE_MODES))
 	touch $@
 
-$(TOP_MODE_STAMP): | $(TOP_FINAL_STAMP) $(TILE_VIEW_STAMP)
+$(TOP_MODE_STAMP): | $(TOP_RELEASE_STAMP) $(TILE_VIEW_STAMP)
 	rm -rf $(TOP_MODES) && mkdir -p $(TOP_MODES)
-	$(call mode_sdc,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,func,$(TOP_MODES))
-	$(call mode_sdc,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,shift,$(TOP_MODES))
+	$(call mode_sdc,$(TOP_RELEASE)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,func,$(TOP_MODES))
+	$(call mode_sdc,$(TOP_RELEASE)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,shift,$(TOP_MODES))
 	touch $@
 
 .PHONY: views-top modes-tile modes-top
@@ -56,8 +59,8 @@ PORT_GROUPS := in_* out_* reg_* scan_*
 
 port_libs = $(call corner_libs,$(2)) $(if $(filter model,$(1)),,$(TILE_VIEWS)/mlse_tile_$(3).lib)
 port_slack = PORT_VIEW=$(1) PORT_CORNER=$(3) PORT_DIR=$(VIEW_CHECK) PORT_GROUPS="$(PORT_GROUPS)" KIT_DIR=$(KIT_DIR) \
-	TIMING_LIBS="$(call port_libs,$(1),$(2),$(3))" SDC_FILE=$(TOP_SDC) DB_FILE=$(TOP_RESULTS)/6_final.odb \
-	NETLIST_FILE=$(TOP_RESULTS)/6_final.v VIEW_LEF=$(TOP_VIEWS)/nebo_mlse.lef VIEW_LIB=$(TOP_VIEWS)/nebo_mlse_$(3).lib \
+	TIMING_LIBS="$(call port_libs,$(1),$(2),$(3))" SDC_FILE=$(TOP_SDC) DB_FILE=$(TOP_RELEASE)/6_final.odb \
+	NETLIST_FILE=$(TOP_RELEASE)/6_final.v VIEW_LEF=$(TOP_VIEWS)/nebo_mlse.lef VIEW_LIB=$(TOP_VIEWS)/nebo_mlse_$(3).lib \
 	$(PNR_RUN) flow/common/port_slack.tcl > $(VIEW_CHECK)/$(1)_$(3).log 2>&1 || { tail -5 $(VIEW_CHECK)/$(1)_$(3).log; exit 1; }
 port_corner = $(call port_slack,model,$(1),$(2)); $(call port_slack,routed_edge,$(1),$(2)); $(call port_slack,routed,$(1),$(2))
 
@@ -91,7 +94,8 @@ Hand-off views of Nebo-MLSE
 ===========================
 
 Written by ``make handoff`` at commit ``$(HANDOFF_COMMIT)`` from the routed
-databases of both levels. Each level has its folder, and ``LEVEL`` below stands
+databases of both levels: the tile of release 1.2 and the top of release 1.3,
+which is release 1.2's routed top after a metal-only change. Each level has its folder, and ``LEVEL`` below stands
 for ``mlse_tile`` or ``nebo_mlse``. Every file was checked to exist and hold
 data, and the top's GDS to hold the tile's layout in all six copies.
 
@@ -128,10 +132,10 @@ handoff: export HANDOFF_README = $(handoff_readme)
 define collect_handoff
 rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 $(call handoff_level,mlse_tile,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_MODES))
-$(call handoff_level,nebo_mlse,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_MODES))
+$(call handoff_level,nebo_mlse,$(TOP_RELEASE),$(TOP_VIEWS),$(TOP_MODES))
 for file in $(foreach level,mlse_tile nebo_mlse,$(addprefix $(HANDOFF)/$(level)/,$(call handoff_names,$(level)))); do \
 	test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
-cmp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/nebo_mlse/nebo_mlse.gds
+cmp $(TOP_RELEASE)/6_final.gds $(HANDOFF)/nebo_mlse/nebo_mlse.gds
 $(PYTHON) flow/common/merged_gds.py $(HANDOFF)/nebo_mlse/nebo_mlse.gds --cell mlse_tile --copies 6
 printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README.rst
 ls -l $(HANDOFF)/*/

@@ -28,8 +28,16 @@ TOP_METAL_RESULTS  := $(TOP_DIR)/orfs/results/asap7/nebo_mlse/metal_eco
 metal-eco-tile: $(TILE_FINAL_STAMP)
 	$(call metal_eco_level,$(TILE_METAL),$(TILE_RESULTS),$(TILE_METAL_RESULTS),,flow/mlse_tile/metal_eco_change.tcl,M3,M5,mlse_tile)
 
-metal-eco-top: $(TOP_FINAL_STAMP)
+# Release 1.3's change of the top is a stage of the build, redone when the
+# base or the change's scripts change.
+TOP_METAL_STAMP := $(TOP_METAL)/stamp.$(call hash_of,$(TOP_FINAL_STAMP) flow/common/metal_eco.tcl \
+	flow/nebo_mlse/metal_eco_change.tcl flow/common/fastroute.tcl)
+
+metal-eco-top: $(TOP_METAL_STAMP)
+
+$(TOP_METAL_STAMP): $(TOP_FINAL_STAMP)
 	$(call metal_eco_level,$(TOP_METAL),$(TOP_RESULTS),$(TOP_METAL_RESULTS),$(TILE_VIEWS)/mlse_tile_slow.lib,flow/nebo_mlse/metal_eco_change.tcl,M4,M7,nebo_mlse)
+	touch $@
 
 # SCRATCH SIGN-OFF
 # The tile's change keeps its function, so it is judged in this project
@@ -81,7 +89,7 @@ $(TOP_SYNTH_1_3_STAMP): $(RTL_1_3_STAMP) | $(TILE_VIEW_STAMP)
 		$(call synthesize,$(TOP_SYNTH_1_3)) > $(TOP_SYNTH_1_3)/synth.log 2>&1 || { tail -30 $(TOP_SYNTH_1_3)/synth.log; exit 1; }
 	touch $@
 
-eq-top-1.3: $(TOP_METAL_RESULTS)/6_final.odb $(TOP_SYNTH_1_3_STAMP)
+eq-top-1.3: $(TOP_METAL_STAMP) $(TOP_SYNTH_1_3_STAMP)
 	$(call write_netlist,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_METAL)/nebo_mlse_equivalence.v)
 	$(call equivalence,$(TOP_DIR)/equivalence_1_3,nebo_mlse,$(abspath $(TOP_METAL)/nebo_mlse_equivalence.v),$(TOP_SYNTH_1_3)/stages,$(TOP_RTL_1_3),$(EQ_LIBS) $(abspath $(TILE_VIEWS))/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
 
@@ -89,7 +97,7 @@ eq-top-1.3: $(TOP_METAL_RESULTS)/6_final.odb $(TOP_SYNTH_1_3_STAMP)
 
 # Setup at SS and hold at FF of the spare flops that the top's change chained,
 # and of the filter's output registers beside them
-timing-metal-top: $(TOP_METAL_RESULTS)/6_final.odb
+timing-metal-top: $(TOP_METAL_STAMP)
 	$(call report_timing,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/mlse_tile_slow.lib,$(TOP_METAL)/timing_slow.rpt,,TIMING_ROUTED=1 TIMING_REGISTERS="$$(cat $(TOP_METAL)/chained_spares.txt)")
 	$(call report_timing,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_SDC),$(MACRO_LIB) $(TILE_VIEWS)/mlse_tile_fast.lib,$(TOP_METAL)/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1 TIMING_REGISTERS="$$(cat $(TOP_METAL)/chained_spares.txt)")
 	$(call slack_met,$(TOP_METAL)/timing_slow.rpt $(TOP_METAL)/timing_fast.rpt)

@@ -16,8 +16,11 @@ scan_env = PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) KIT_DIR=
 scan-tile: $(call stage_stamp,$(SCAN_STAGE),TILE)
 	$(scan_env) scripts/scan_shift.sh tile
 
-scan-top: $(call stage_stamp,$(SCAN_STAGE),TILE) $(call stage_stamp,$(SCAN_STAGE),TOP)
-	$(scan_env) scripts/scan_shift.sh top
+# Release 1.3's top is the routed base after its metal-only change, whose
+# used spare flops are listed in eco/release_1_3.
+scan-top: $(call stage_stamp,$(SCAN_STAGE),TILE) $(call stage_stamp,$(SCAN_STAGE),TOP) $(TOP_METAL_STAMP)
+	$(scan_env) TOP_DB=$(TOP_METAL_RESULTS)/6_final.odb TOP_USED_SPARES=eco/release_1_3/chained_spares.txt \
+		scripts/scan_shift.sh top
 
 # FLAT TIMING
 # The tile's timing views must come from the same tile database.

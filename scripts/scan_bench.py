@@ -326,9 +326,15 @@ class Level:
             raise TraceError(f"{self.module.name} chain {chain}: flops of {len(clocks)} clocks ({', '.join(sorted(clocks))})")
         return clocks.pop()
 
-    def trace_all(self, chains, spare_pattern):
+    def trace_all(self, chains, spare_pattern, used_spares=()):
         flops = {name for name, (master, _) in self.module.instances.items() if SCAN_FLOP.match(master)}
-        self.spares = sorted(name for name in flops if fnmatch.fnmatchcase(name.lstrip("\\"), spare_pattern))
+        unknown = sorted(set(used_spares) - flops)
+        if unknown:
+            raise TraceError(f"{self.module.name}: used spare {unknown[0]} is no scan flop of the netlist")
+        # Spares that a metal-only change used are functional flops and belong on the chains.
+        self.used_spares = sorted(used_spares)
+        self.spares = sorted(name for name in flops if fnmatch.fnmatchcase(name.lstrip("\\"), spare_pattern)
+                             and name not in used_spares)
         plain = sorted(name for name, (master, _) in self.module.instances.items() if PLAIN_FLOP.match(master))
         if plain:
             raise TraceError(f"{self.module.name}: {len(plain)} flops without scan, such as {plain[0]}")
@@ -343,6 +349,9 @@ class Level:
         chained_spares = sorted(set(self.spares) & set(on_chains))
         if chained_spares:
             raise TraceError(f"{self.module.name}: spare flop {chained_spares[0]} is on a chain")
+        unchained = sorted(set(self.used_spares) - set(on_chains))
+        if unchained:
+            raise TraceError(f"{self.module.name}: used spare flop {unchained[0]} is off the chains")
         for chain in range(chains):
             self.chains[chain]["clock"] = self.chain_clocks(chain)
         for name, (master, _) in self.module.instances.items():
@@ -463,6 +472,8 @@ def report_spares(level, expected):
     name = level.module.name
     print(f"{name}: {len(level.spares)} spare flops off the chains by design"
           + (f" ({', '.join(level.spares[:3])}{' ...' if len(level.spares) > 3 else ''})" if level.spares else ""))
+    if level.used_spares:
+        print(f"{name}: {len(level.used_spares)} used spare flops on the chains ({', '.join(level.used_spares)})")
     if name in expected and len(level.spares) != expected[name]:
         raise TraceError(f"{name}: {len(level.spares)} spare flops, expected {expected[name]}")
 
@@ -483,11 +494,20 @@ def main():
     parser.add_argument("--flop-delay", default="0.01", help="ns on every flop output")
     parser.add_argument("--spares", default="spare_*", help="names of the spare flops, which stay off the chains")
     parser.add_argument("--spare-count", action="append", default=[], help="LEVEL=N spare flops expected")
+    parser.add_argument("--used-spares", action="append", default=[],
+                        help="LEVEL=FILE of spare flops that a metal-only change put on the chains")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     spare_counts = {level: int(count) for level, count in (entry.split("=") for entry in args.spare_count)}
+    used_spares = {}
+    for entry in args.used_spares:
+        level, path = entry.split("=", 1)
+        used_spares[level] = [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
+        if not used_spares[level]:
+            print(f"scan_bench: {path} lists no used spare", file=sys.stderr)
+            return 1
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     try:
@@ -502,7 +522,7 @@ def main():
             if name not in modules:
                 raise TraceError(f"no netlist of block {name}")
             block = Level(modules[name], outputs, {}, args.scan_in, args.scan_out)
-            flops = block.trace_all(int(chains), args.spares)
+            flops = block.trace_all(int(chains), args.spares, used_spares.get(name, ()))
             print(f"{name}: {flops} scan flops on {chains} chains")
             report_spares(block, spare_counts)
             for chain, result in sorted(block.chains.items()):
@@ -512,7 +532,7 @@ def main():
         if args.top not in modules:
             raise TraceError(f"no netlist of {args.top}")
         top = Level(modules[args.top], outputs, blocks, args.scan_in, args.scan_out)
-        flops = top.trace_all(args.chains, args.spares)
+        flops = top.trace_all(args.chains, args.spares, used_spares.get(args.top, ()))
         report_spares(top, spare_counts)
         passed = sum(1 for _, (master, _) in top.module.instances.items() if master in blocks)
         total = flops + sum(sum(result["length"] for result in blocks[master].chains.values())

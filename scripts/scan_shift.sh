@@ -7,7 +7,13 @@ level=${1:-}
 case "$level" in
   tile) top=mlse_tile; chains=16; clocks="--clock clk"; blocks=(); spares="--spare-count mlse_tile=24" ;;
   top) top=nebo_mlse; chains=17; clocks="--clock clk --clock reg_clk --chain-clock 16=reg_clk"; blocks=(--block mlse_tile=16)
-    spares="--spare-count mlse_tile=24 --spare-count nebo_mlse=24" ;;
+    # TOP_USED_SPARES lists the spare flops that a metal-only change put on the chains.
+    used=0
+    if [ -n "${TOP_USED_SPARES:-}" ]; then
+      [ -f "$TOP_USED_SPARES" ] || { echo "scan top: FAIL, no list $TOP_USED_SPARES"; exit 1; }
+      used=$(grep -c . "$TOP_USED_SPARES")
+    fi
+    spares="--spare-count mlse_tile=24 --spare-count nebo_mlse=$((24 - used))${TOP_USED_SPARES:+ --used-spares nebo_mlse=$TOP_USED_SPARES}" ;;
   *) echo "usage: $0 tile|top" >&2; exit 2 ;;
 esac
 
