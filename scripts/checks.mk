@@ -128,10 +128,14 @@ clock-insertion: flat-timing
 # place, against the list that placed them.
 SPARE_LEFS := --lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-check-spares: $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP)
+check-spares: $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP) $(TOP_METAL_STAMP)
 	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TILE_DIR)/place/spares.csv \
 		--report $(TILE_DIR)/final/spares.txt $(TILE_DIR)/final/mlse_tile.def
 	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TOP_DIR)/place/spares.csv \
 		--report $(TOP_DIR)/final/spares.txt $(TOP_DIR)/final/nebo_mlse.def
+	test -s $(TOP_METAL)/spares_used.txt
+	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TOP_DIR)/place/spares.csv \
+		$$(awk '{ printf " --used %s", $$1 }' $(TOP_METAL)/spares_used.txt) \
+		--report $(TOP_METAL)/spares.txt $(TOP_METAL)/nebo_mlse.def
 
 .PHONY: check-spares

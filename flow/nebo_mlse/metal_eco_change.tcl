@@ -157,6 +157,7 @@ foreach {bit spare pin} {0 spare_rev0_tielo L 1 spare_rev1_tiehi H} {
     set net [eco_net_of $tie $tie_pin]
     eco_disconnect $tie $tie_pin
     eco_connect $spare $pin $net
+    dict set spare_used $spare revision_$bit
 }
 
 set nand2 NAND2x1_ASAP7_75t_L
