@@ -40,30 +40,14 @@ $(TOP_METAL_STAMP): $(TOP_FINAL_STAMP)
 	touch $@
 
 # SCRATCH SIGN-OFF
-# The tile's change keeps its function, so it is judged in this project
-# against the base. The top's change sets the revision, so it is judged in a
-# scratch copy of the project whose RTL carries that revision, synthesized
-# there, with this project's tile and base layout linked in.
+# The tile's change of release 1.2 keeps its function, so it is judged in
+# this project against the base. The top's change is release 1.3, which the
+# top's own sign-off judges.
 METAL_CHECKS := frozen,equiv,rtl,structure,placement,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical
-TOP_SCRATCH  := $(TOP_METAL)/project
 
 signoff-metal-tile: metal-eco-tile
 	$(SIGNOFF) run signoff/mlse_tile_metal_eco.toml -D stage=metal_eco --only $(METAL_CHECKS) \
 		--out build/signoff/metal_eco_mlse_tile -j $(JOBS)
-
-signoff-metal-top: metal-eco-top
-	rm -rf $(TOP_SCRATCH) && mkdir -p $(TOP_SCRATCH)/build/nebo_mlse $(TOP_SCRATCH)/build/signoff
-	git ls-files -z | xargs -0 cp --parents -t $(TOP_SCRATCH)
-	sed -i "s/REVISION   = 8'h01;/REVISION   = 8'h02;/" $(TOP_SCRATCH)/rtl/top/mlse_config.sv
-	grep -q "REVISION   = 8'h02;" $(TOP_SCRATCH)/rtl/top/mlse_config.sv
-	ln -s $(abspath build/kit) $(TOP_SCRATCH)/build/kit
-	ln -s $(abspath $(TILE_DIR)) $(TOP_SCRATCH)/build/mlse_tile
-	ln -s $(abspath build/signoff/mlse_tile) $(TOP_SCRATCH)/build/signoff/mlse_tile
-	ln -s $(abspath $(TOP_DIR)/final) $(TOP_SCRATCH)/build/nebo_mlse/final
-	ln -s $(abspath $(TOP_METAL)) $(TOP_SCRATCH)/build/nebo_mlse/metal_eco
-	$(MAKE) -C $(TOP_SCRATCH) --no-print-directory synth-top THREADS=$(THREADS)
-	cd $(TOP_SCRATCH) && $(SIGNOFF) run signoff/nebo_mlse_metal_eco.toml -D stage=metal_eco --only $(METAL_CHECKS) \
-		--out $(abspath build/signoff/metal_eco_nebo_mlse) -j $(JOBS)
 
 # Setup at SS and hold at FF of the spare flop that the tile's change used,
 # each corner in a session of its own
@@ -93,7 +77,12 @@ eq-top-1.3: $(TOP_METAL_STAMP) $(TOP_SYNTH_1_3_STAMP)
 	$(call write_netlist,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_METAL)/nebo_mlse_equivalence.v)
 	$(call equivalence,$(TOP_DIR)/equivalence_1_3,nebo_mlse,$(abspath $(TOP_METAL)/nebo_mlse_equivalence.v),$(TOP_SYNTH_1_3)/stages,$(TOP_RTL_1_3),$(EQ_LIBS) $(abspath $(TILE_VIEWS))/mlse_tile_slow.lib,clk reg_clk,mlse_tile,$(THREADS))
 
-.PHONY: synth-top-1.3 eq-top-1.3
+# Picture of the changed top with the used spares marked
+picture-top-release: $(TOP_METAL_STAMP)
+	PICTURE_USED=$(TOP_METAL)/spares_used.txt \
+		$(call picture,$(TOP_METAL)/nebo_mlse.def,$(TOP_METAL)/nebo_mlse.png,$(TILE_VIEWS)/mlse_tile.lef,0.25)
+
+.PHONY: synth-top-1.3 eq-top-1.3 picture-top-release
 
 # Setup at SS and hold at FF of the spare flops that the top's change chained,
 # and of the filter's output registers beside them
@@ -102,7 +91,7 @@ timing-metal-top: $(TOP_METAL_STAMP)
 	$(call report_timing,$(TOP_METAL_RESULTS)/6_final.odb,$(TOP_SDC),$(MACRO_LIB) $(TILE_VIEWS)/mlse_tile_fast.lib,$(TOP_METAL)/timing_fast.rpt,$(call corner_libs,FF),TIMING_ROUTED=1 TIMING_REGISTERS="$$(cat $(TOP_METAL)/chained_spares.txt)")
 	$(call slack_met,$(TOP_METAL)/timing_slow.rpt $(TOP_METAL)/timing_fast.rpt)
 
-.PHONY: metal-eco-tile metal-eco-top signoff-metal-tile signoff-metal-top timing-metal-tile timing-metal-top
+.PHONY: metal-eco-tile metal-eco-top signoff-metal-tile timing-metal-tile timing-metal-top
 
 # RELEASE 1.1 LAYOUT
 # Release 1.1's routed layouts, rebuilt from its commit in a clone of its own,

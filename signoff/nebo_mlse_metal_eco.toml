@@ -1,10 +1,0 @@
-# A scratch copy of the routed base after one metal-only change with its
-# spare cells, run with -D stage=metal_eco. Only wiring may differ from the
-# base: every cell, filler and tap stays where it was.
-include = "signoff/nebo_mlse.toml"
-name = "nebo_mlse-metal-eco"
-
-[frozen]
-start = "build/nebo_mlse/final/nebo_mlse.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change keeps the base layers, the pins and the outline"
