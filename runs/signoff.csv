@@ -18,14 +18,14 @@ nebo_mlse,bench_symbols_per_cycle,18
 nebo_mlse,cell_area_um2,1442.01
 nebo_mlse,core_area_um2,107622
 nebo_mlse,die_area_um2,107622
-nebo_mlse,excepted_endpoints,744
+nebo_mlse,excepted_endpoints,748
 nebo_mlse,exceptions,8
-nebo_mlse,hold_slack_ns,0.004017
+nebo_mlse,hold_slack_ns,0.004054
 nebo_mlse,latency_spread_cycles,0
 nebo_mlse,max_delays_ns,0.847
 nebo_mlse,period_ns,0.847
-nebo_mlse,power_mw,400.533
-nebo_mlse,setup_slack_ns,0.076602
-nebo_mlse,synth_cells,6250
-nebo_mlse,timed_endpoints,12330
-nebo_mlse,wire_length_um,63212.8
+nebo_mlse,power_mw,400.565
+nebo_mlse,setup_slack_ns,0.063041
+nebo_mlse,synth_cells,6440
+nebo_mlse,timed_endpoints,12370
+nebo_mlse,wire_length_um,64895.7
