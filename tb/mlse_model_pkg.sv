@@ -47,6 +47,26 @@ package mlse_model_pkg;
     return sum;
   endfunction
 
+  // A whitened sample falls outside -64..63 before sat7: the filter clamps it
+  function automatic bit clamps(int x, int x_prev, int coef);
+    int sum;
+    sum = (64 * x + coef * x_prev + 32) >>> 6;
+    return sum > 63 || sum < -64;
+  endfunction
+
+  // Lanes of one accepted cycle that the filter clamps, lane 0 after prev17
+  function automatic logic [17:0] clamp_lanes(logic [125:0] data, int prev17, int coef);
+    logic [17:0] mask;
+    int x_prev, x;
+    x_prev = prev17;
+    for (int lane = 0; lane < LANES; lane++) begin
+      x = sample_of(data, lane);
+      mask[lane] = clamps(x, x_prev, coef);
+      x_prev = x;
+    end
+    return mask;
+  endfunction
+
   function automatic int metric(int y, int level);
     int square;
     square = ((y - level) * (y - level)) >> 4;
@@ -144,6 +164,7 @@ package mlse_model_pkg;
     logic [125:0] data_q [$];
     setup_t      setup_q [$];
     logic [125:0] filtered_q [$];
+    bit          clamped_q [$];      // the filter clamped a lane of the cycle
     int          filtered;           // cycles whose samples are whitened
     int          x_lane17;           // raw lane 17 of the last accepted cycle
     bit          closed;             // a core reset has ended this stream
@@ -165,6 +186,7 @@ package mlse_model_pkg;
       data_q.push_back(data);
       setup_q.push_back(setup);
       filtered_q.push_back('0);
+      clamped_q.push_back(0);
       advance();
     endfunction
 
@@ -176,20 +198,30 @@ package mlse_model_pkg;
     function void advance();
       int x, x_prev;
       logic [125:0] word;
+      bit clamped;
       while (filtered < accept_q.size() && accept_q[filtered] != UNKNOWN) begin
         word = '0;
+        clamped = 0;
         if (accept_q[filtered] == ACCEPTED) begin
           x_prev = x_lane17;
           for (int lane = 0; lane < LANES; lane++) begin
             x = sample_of(data_q[filtered], lane);
             word[7*lane +: 7] = 7'(whiten(x, x_prev, coef_of(setup_q[filtered])));
+            clamped |= clamps(x, x_prev, coef_of(setup_q[filtered]));
             x_prev = x;
           end
           x_lane17 = x_prev;
         end
         filtered_q[filtered] = word;
+        clamped_q[filtered] = clamped;
         filtered++;
       end
+    endfunction
+
+    // 0 or 1 once the cycle is filtered, 2 while an earlier acceptance is unknown
+    function int clamp_state(int cycle);
+      if (cycle >= filtered) return 2;
+      return clamped_q[cycle];
     endfunction
 
     function bit accepted(int cycle);
@@ -295,5 +327,19 @@ package mlse_model_pkg;
       return word;
     endfunction
   endclass
+
+  // REGISTER-FILE CLOCK CHECK
+  // mlse_regfile_clock_check, bound into every fakeregfile_64x64, reports here,
+  // and the bench passes each message to its own failure path.
+  bit    bench_scan_en = 0;             // the bench's scan_en, as the checker sees it
+  string regfile_clock_messages [$];
+  int    regfile_clock_errors = 0;
+  longint regfile_wclk_rises = 0;       // rising edges checked
+  longint regfile_rclk_rises = 0;
+
+  function automatic void regfile_clock_report(string message);
+    regfile_clock_errors++;
+    if (regfile_clock_messages.size() < 20) regfile_clock_messages.push_back(message);
+  endfunction
 
 endpackage

@@ -18,7 +18,7 @@ module nebo_mlse_tb;
   localparam logic [5:0] ADDR_COEF = 6'h03;
   localparam logic [5:0] ADDR_LEVEL0 = 6'h04;
   localparam logic [5:0] ADDR_LATENCY = 6'h08;
-  localparam logic [31:0] ID_VALUE = 32'h4D4C5301;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C5302;
 
   // DUT
   logic         clk = 1'b0;
@@ -63,11 +63,13 @@ module nebo_mlse_tb;
   string test_name;
   int    seed;
   real   period_ns;
+  bit    trace;                        // +trace prints every register access
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.847;
+    trace = $test$plusargs("trace");
   end
 
   // CLOCKS
@@ -126,6 +128,8 @@ module nebo_mlse_tb;
   logic [215:0] out_llr_history [MAX_EDGES];
   int           last_reset_edge = -1;
   int           last_busy_edge = -1;
+  realtime      clk_last_time = 0;       // time of the last clk edge, edge_count
+  realtime      clk_period_seen = 0;
   int           latency = -1;
 
   // Enable as the core sees it. UNKNOWN while a CTRL write that changes it may be served.
@@ -176,6 +180,8 @@ module nebo_mlse_tb;
       $display("BENCH FAIL run %s is longer than the bench records", test_name);
       $fatal(1, "edge limit");
     end
+    if (n > 0) clk_period_seen = $realtime - clk_last_time;
+    clk_last_time = $realtime;
     pin_history[n] = rst_n;
     in_reset = (n < 2) ? 1'b1 : !pin_history[n-2];
     reset_history[n] = in_reset;
@@ -310,9 +316,17 @@ module nebo_mlse_tb;
     end
   endfunction
 
+  // Messages of the register-file clock check
+  function automatic void drain_regfile_clock_check();
+    while (regfile_clock_messages.size() > 0) fail({"register-file clock: ", regfile_clock_messages.pop_front()});
+  endfunction
+
+  always @(scan_en) bench_scan_en = scan_en;
+
   always @(negedge clk) begin
     int n;
     n = edge_count;
+    drain_regfile_clock_check();
     if (n >= 0) begin
       out_valid_history[n] = out_valid;
       out_llr_history[n] = out_llr;
@@ -329,7 +343,12 @@ module nebo_mlse_tb;
   int          post_q6 = 0;           // trailing channel tap, in 1/64 of the symbol step
   int          noise_span = 0;        // each of four uniform terms, in 1/64 sample
   bit          full_scale = 0;        // uniform random samples over the whole range
+  int          quiet_amp = 0;         // uniform random samples within +-quiet_amp, if not 0
   int          channel_last;          // level of the last symbol sent
+
+  // Scripted cycles by the clk edge that samples them: in_valid and in_data
+  bit           script_valid [int];
+  logic [125:0] script_data [int];
 
   function automatic int next_cycle_index();
     int n;
@@ -365,6 +384,7 @@ module nebo_mlse_tb;
       level = (2 * a - 3) * symbol_step;
       x = (64 * level + post_q6 * previous + draw_noise() + 32) >>> 6;
       if (full_scale) x = random_below(128) - 64;
+      if (quiet_amp > 0) x = random_below(2 * quiet_amp + 1) - quiet_amp;
       if (x > 63) x = 63;
       if (x < -64) x = -64;
       data[7*lane +: 7] = 7'(x);
@@ -372,6 +392,10 @@ module nebo_mlse_tb;
       previous = level;
     end
     if (valid) channel_last = previous;
+    if (script_valid.exists(edge_count + 1)) begin
+      valid = script_valid[edge_count + 1];
+      data = script_data[edge_count + 1];
+    end
     in_valid <= valid;
     in_data <= data;
     symbols_driven <= symbols;
@@ -414,11 +438,158 @@ module nebo_mlse_tb;
   task automatic status_read();
     logic [31:0] data;
     reg_read(ADDR_STATUS, data);
-    if (data[31:1] != 0) fail($sformatf("STATUS reads %h", data));
+    if (data[31:2] != 0) fail($sformatf("STATUS reads %h", data));
     status_first.push_back(request_clk_edge + 2);
     status_last.push_back(ack_clk_edge);
     status_value.push_back(data[0]);
+    note_flag_read(request_edge, request_edge, data[1], -1, "STATUS read");
   endtask
+
+  // Reads STATUS, checks idle as status_read does and bits 31:2, and leaves
+  // bit 1 to the flag model
+  task automatic status_expect_idle(bit idle, string what);
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    if (data[31:2] != 0 || data[0] != idle)
+      fail($sformatf("%s: STATUS reads %h, expected idle %0b", what, data, idle));
+    note_flag_read(request_edge, request_edge, data[1], -1, what);
+  endtask
+
+  // STATUS.saturated
+  // Every write of 1 to STATUS bit 1 and every read of STATUS is kept with the
+  // reg_clk edges that may have sampled it. At the end of the run the flag is
+  // rebuilt edge by edge from the accepted cycles that the model's filter
+  // clamped, the reset edges and the clears, and every read is judged where the
+  // rebuilt flag holds one value over all the edges that may have served it.
+  int    reg_edge_clk [int];          // the last clk edge before each reg_clk edge
+  int    clear_first [$], clear_last [$];
+  int    flag_read_first [$], flag_read_last [$];
+  bit    flag_read_value [$];
+  int    flag_read_expect [$];        // the run's own expectation, or -1
+  string flag_read_what [$];
+  int    flag_reads_judged = 0;
+  byte   flag_after [MAX_EDGES];      // 0, 1 or 2 (unknown) after each edge
+  int    planned_clamp_edge [$];      // scripted cycles and what the filter must do with them
+  bit    planned_clamp_value [$];
+
+  function automatic void note_clear(int r_first, int r_last);
+    clear_first.push_back(r_first);
+    clear_last.push_back(r_last);
+  endfunction
+
+  function automatic void note_flag_read(int r_first, int r_last, bit value, int expect_value, string what);
+    flag_read_first.push_back(r_first);
+    flag_read_last.push_back(r_last);
+    flag_read_value.push_back(value);
+    flag_read_expect.push_back(expect_value);
+    flag_read_what.push_back(what);
+  endfunction
+
+  // The clk edge that serves a request sampled at reg_clk edge r: the third
+  // after it, or the first after a core reset if that one is a reset edge
+  function automatic int serve_edge(int r);
+    int e;
+    if (!reg_edge_clk.exists(r)) return -1;
+    e = reg_edge_clk[r] + 3;
+    while (e <= edge_count && reset_history[e]) e++;
+    return e;
+  endfunction
+
+  // 0, 1 or 2 (unknown): the cycle accepted three edges before e sets the flag at e
+  function automatic int flag_set_at(int e);
+    int n, c;
+    n = e - 3;
+    if (n < 0 || reset_history[e] || reset_history[n+1] || reset_history[n+2]) return 0;
+    case (accept_history[n])
+      EMPTY: return 0;
+      UNKNOWN: return 2;
+      default: begin
+        c = epochs[epoch_history[n]].clamp_state(cycle_history[n]);
+        return c;
+      end
+    endcase
+  endfunction
+
+  function automatic void rebuild_flag();
+    int state, set, a, b, kind;
+    bit possible;
+    int clear_a [$], clear_b [$];
+    foreach (clear_first[i]) begin
+      clear_a.push_back(serve_edge(clear_first[i]));
+      clear_b.push_back(serve_edge(clear_last[i]));
+    end
+    state = 0;
+    for (int e = 0; e <= edge_count; e++) begin
+      if (reset_history[e]) begin
+        state = 0;
+      end else begin
+        set = flag_set_at(e);
+        // kind: 0 no clear, 1 a clear that may fall here, 2 the last edge it may fall on
+        kind = 0;
+        a = -1;
+        b = -1;
+        foreach (clear_a[i]) begin
+          if (clear_a[i] >= 0 && e >= clear_a[i] && e <= clear_b[i]) begin
+            if (e == clear_b[i]) begin
+              kind = 2;
+              a = clear_a[i];
+              b = clear_b[i];
+            end else if (kind == 0) begin
+              kind = 1;
+            end
+          end
+        end
+        case (kind)
+          0: if (set == 1) state = 1; else if (set == 2 && state == 0) state = 2;
+          1: if (set == 1) state = 1; else if (!(state == 0 && set == 0)) state = 2;
+          default: begin
+            // the clear has fallen by now: only a set after it stands, and a set on its edge wins
+            possible = 0;
+            for (int k = a; k < b; k++) possible |= flag_set_at(k) != 0;
+            if (set == 1) state = 1;
+            else if (set == 2 || possible) state = 2;
+            else state = 0;
+          end
+        endcase
+      end
+      flag_after[e] = byte'(state);
+    end
+  endfunction
+
+  function automatic void check_flag_reads();
+    int sa, sb, v;
+    bit same;
+    rebuild_flag();
+    foreach (planned_clamp_edge[i]) begin
+      int n;
+      n = planned_clamp_edge[i];
+      if (accept_history[n] != ACCEPTED) begin
+        if (planned_clamp_value[i]) fail($sformatf("bench: the scripted cycle of edge %0d was not accepted", n));
+      end else if (epochs[epoch_history[n]].clamp_state(cycle_history[n]) != int'(planned_clamp_value[i])) begin
+        fail($sformatf("bench: the model's filter %s the scripted cycle of edge %0d", planned_clamp_value[i] ? "does not clamp" : "clamps", n));
+      end
+    end
+    foreach (flag_read_first[i]) begin
+      sa = serve_edge(flag_read_first[i]);
+      sb = serve_edge(flag_read_last[i]);
+      if (sa < 1 || sb > edge_count) begin
+        fail($sformatf("bench: %s has no serving edge", flag_read_what[i]));
+        continue;
+      end
+      v = flag_after[sa-1];
+      same = v != 2;
+      for (int e = sa; e <= sb; e++) same &= flag_after[e-1] == v;
+      if (same) begin
+        flag_reads_judged++;
+        if (int'(flag_read_value[i]) != v)
+          fail($sformatf("%s: STATUS.saturated read %0b, served at edge %0d, where the flag is %0d",
+                         flag_read_what[i], flag_read_value[i], sa, v));
+      end
+      if (flag_read_expect[i] >= 0 && (!same || v != flag_read_expect[i]))
+        fail($sformatf("bench: the flag model gives %0d (%s) for '%s' served at edges %0d to %0d, where the run expects %0d",
+                       v, same ? "one value" : "no one value", flag_read_what[i], sa, sb, flag_read_expect[i]));
+    end
+  endfunction
 
   // REGISTER PORT MONITOR
   int          reg_edge_count = -1;
@@ -433,6 +604,7 @@ module nebo_mlse_tb;
 
   always @(posedge reg_clk) begin
     reg_edge_count++;
+    reg_edge_clk[reg_edge_count] = edge_count;
     reg_pin_history[reg_edge_count] = reg_rst_n;
     reg_req_sampled = reg_req;
   end
@@ -460,19 +632,26 @@ module nebo_mlse_tb;
   end
 
   // REGISTER ACCESS
+  bit fast_handshake = 0;             // raise with reg_clk low at once, drop where reg_ack is seen
   int request_edge;                   // reg_clk edge that samples the request
   int request_clk_edge;               // clk edges around the serving of the request
   int ack_clk_edge;
   int release_edge;
 
   task automatic reg_raise(bit we, logic [5:0] addr, logic [31:0] data);
-    @(negedge reg_clk);
+    if (!(fast_handshake && reg_clk === 1'b0)) @(negedge reg_clk);
+    reg_raise_now(we, addr, data);
+  endtask
+
+  // Raises a request at once, with reg_clk low
+  task automatic reg_raise_now(bit we, logic [5:0] addr, logic [31:0] data);
     reg_req = 1'b1;
     reg_we = we;
     reg_addr = addr;
     reg_wdata = we ? data : random32();
     request_edge = reg_edge_count + 1;
     request_clk_edge = edge_count;
+    if (trace) $display("TRACE %0t raise we %0b addr %h data %h, reg_clk edge %0d, clk edge %0d", $time, we, addr, data, request_edge, edge_count);
     if (we && addr == ADDR_CTRL) begin
       ctrl_pending = 1;
       ctrl_pending_value = data[0];
@@ -494,10 +673,11 @@ module nebo_mlse_tb;
       fail($sformatf("reg_ack high after edge %0d, before two synchronizers could pass the request sampled at edge %0d", reg_edge_count, request_edge));
     data = reg_rdata;
     ack_clk_edge = edge_count;
+    if (trace) $display("TRACE %0t ack after reg_clk edge %0d, data %h, clk edge %0d", $time, reg_edge_count, data, edge_count);
   endtask
 
   task automatic reg_drop();
-    @(negedge reg_clk);
+    if (!fast_handshake) @(negedge reg_clk);
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_wdata = '0;
@@ -535,6 +715,7 @@ module nebo_mlse_tb;
     reg_wait_ack(3, rdata);
     if (rdata != 0) fail($sformatf("write to %h acknowledged with data %h", addr, rdata));
     apply_write(addr, data);
+    if (addr == ADDR_STATUS && data[1]) note_clear(request_edge, request_edge);
     reg_drop();
     reg_wait_release(3);
   endtask
@@ -665,6 +846,179 @@ module nebo_mlse_tb;
     enable_state = data[0] ? ACCEPTED : EMPTY;
   endtask
 
+  // SATURATION FLAG HELPERS
+  // The flag runs whiten at c = 1/2 and send quiet samples, which stay far from
+  // both rails, except in scripted cycles. A clamp is scripted at the clk edge
+  // that must accept it, computed from the reg_clk edge that will sample a
+  // request raised at a falling edge of reg_clk.
+  localparam int FLAG_COEF = 32;
+  localparam int QUIET = 20;           // |y| <= 30 for quiet lanes, <= 52 beside a rail
+
+  function automatic logic [125:0] quiet_word();
+    logic [125:0] data;
+    for (int lane = 0; lane < LANES; lane++) data[7*lane +: 7] = 7'(random_below(2 * QUIET + 1) - QUIET);
+    return data;
+  endfunction
+
+  // Every lane at one rail: at c = 1/2 lanes 1 to 17 clamp whatever came before
+  function automatic logic [125:0] rail_word(bit upper);
+    logic [125:0] data;
+    for (int lane = 0; lane < LANES; lane++) data[7*lane +: 7] = upper ? 7'(63) : 7'(-64);
+    return data;
+  endfunction
+
+  // Lanes whose whitened sample is exactly `value`
+  function automatic logic [17:0] lanes_at(logic [125:0] data, int prev17, int value);
+    logic [17:0] mask;
+    int x_prev;
+    x_prev = prev17;
+    for (int lane = 0; lane < LANES; lane++) begin
+      mask[lane] = whiten(sample_of(data, lane), x_prev, FLAG_COEF) == value;
+      x_prev = sample_of(data, lane);
+    end
+    return mask;
+  endfunction
+
+  function automatic void plan_cycle(int n, bit valid, logic [125:0] data);
+    if (n < edge_count + 2) fail($sformatf("bench: the cycle of edge %0d is planned after edge %0d", n, edge_count));
+    script_valid[n] = valid;
+    script_data[n] = data;
+  endfunction
+
+  function automatic void plan_outcome(int n, bit clamped);
+    planned_clamp_edge.push_back(n);
+    planned_clamp_value.push_back(clamped);
+  endfunction
+
+  // A cycle at edge n whose filter clamps lane `lane` alone, by the smallest
+  // margin: y = 64 at the upper rail (x = 63 after 1), y = -65 at the lower one
+  // (x = -64 after -2). Lane 0 takes x_prev from lane 17 of the accepted cycle
+  // at edge n-2; the empty cycle at edge n-1 between them holds a lane 17 of 0,
+  // after which lane 0 would not clamp.
+  function automatic void plan_clamp(int n, int lane, bit upper);
+    logic [125:0] data, earlier;
+    int rail, near;
+    rail = upper ? 63 : -64;
+    near = upper ? 1 : -2;
+    data = quiet_word();
+    data[7*lane +: 7] = 7'(rail);
+    if (lane > 0) begin
+      data[7*(lane-1) +: 7] = 7'(near);
+      if (clamp_lanes(data, 0, FLAG_COEF) != 18'(1 << lane))
+        fail($sformatf("bench: clamp pattern of lane %0d clamps lanes %b", lane, clamp_lanes(data, 0, FLAG_COEF)));
+    end else begin
+      earlier = quiet_word();
+      earlier[7*17 +: 7] = 7'(near);
+      plan_cycle(n - 2, 1'b1, earlier);
+      plan_outcome(n - 2, 0);
+      earlier = quiet_word();
+      earlier[7*17 +: 7] = 7'(0);
+      plan_cycle(n - 1, 1'b0, earlier);
+      if (clamp_lanes(data, near, FLAG_COEF) != 18'h1 || clamp_lanes(data, 0, FLAG_COEF) != 0)
+        fail("bench: clamp pattern of lane 0");
+    end
+    plan_cycle(n, 1'b1, data);
+    plan_outcome(n, 1);
+  endfunction
+
+  // The index of the last clk edge before time t, which lies ahead
+  function automatic int clk_edge_before(realtime t);
+    return edge_count + int'($floor((t - clk_last_time) / clk_period_seen));
+  endfunction
+
+  // Raises a request at the next falling edge of reg_clk and returns the clk edge
+  // that serves it: the third after the reg_clk edge that samples it
+  task automatic reg_raise_timed(bit we, logic [5:0] addr, logic [31:0] data, output int serve);
+    realtime t;
+    if (!(fast_handshake && reg_clk === 1'b0)) @(negedge reg_clk);
+    // the next rising edge of reg_clk, which samples the request; reg_clk
+    // first rises half a period after REG_PHASE_NS
+    t = REG_PHASE_NS + REG_PERIOD_NS / 2.0;
+    t = t + REG_PERIOD_NS * ($floor(($realtime - t) / REG_PERIOD_NS) + 1);
+    serve = clk_edge_before(t) + 3;
+    reg_raise_now(we, addr, data);
+  endtask
+
+  function automatic void check_serve_at(int r, int serve, string what);
+    if (!reg_edge_clk.exists(r) || reg_edge_clk[r] + 3 != serve)
+      fail($sformatf("bench: %s was sampled after clk edge %0d, not %0d as planned", what,
+                     reg_edge_clk.exists(r) ? reg_edge_clk[r] : -1, serve - 3));
+  endfunction
+
+  function automatic void check_serve(int serve, string what);
+    check_serve_at(request_edge, serve, what);
+  endfunction
+
+  // Completes a raised read of STATUS and checks bit 1 against the run's
+  // expectation, bit 0 where `idle` is 0 or 1, and bits 31:2
+  task automatic finish_flag_read(bit expected, int idle, string what);
+    logic [31:0] data;
+    reg_wait_ack(3, data);
+    reg_drop();
+    reg_wait_release(3);
+    if (data[31:2] != 0) fail($sformatf("%s: STATUS reads %h", what, data));
+    if (data[1] !== expected)
+      fail($sformatf("%s: STATUS.saturated reads %0b, expected %0b (STATUS %h)", what, data[1], expected, data));
+    if (idle >= 0 && data[0] !== idle[0])
+      fail($sformatf("%s: STATUS.idle reads %0b, expected %0b", what, data[0], idle));
+    note_flag_read(request_edge, request_edge, data[1], expected, what);
+  endtask
+
+  task automatic flag_expect(bit expected, int idle, string what);
+    reg_raise(1'b0, ADDR_STATUS, '0);
+    finish_flag_read(expected, idle, what);
+  endtask
+
+  // Completes a raised write, and keeps a clear of the flag
+  task automatic finish_write(logic [5:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    reg_wait_ack(3, rdata);
+    if (rdata != 0) fail($sformatf("write to %h acknowledged with data %h", addr, rdata));
+    apply_write(addr, data);
+    if (addr == ADDR_STATUS && data[1]) note_clear(request_edge, request_edge);
+    reg_drop();
+    reg_wait_release(3);
+  endtask
+
+  // A clamp of one lane accepted ahead of a read of STATUS, which must show it
+  task automatic flag_set_by(int lane, bit upper, string what);
+    int s;
+    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    plan_clamp(s - 6, lane, upper);
+    finish_flag_read(1'b1, 0, what);
+  endtask
+
+  // Drives rst_n low at the clk edges first to last and high at the edge after
+  task automatic pin_reset_edges(int first, int last);
+    if (first < edge_count + 2) fail($sformatf("bench: core reset from edge %0d planned after edge %0d", first, edge_count));
+    do begin
+      @(negedge clk);
+      rst_n = !(edge_count + 1 >= first && edge_count + 1 <= last);
+    end while (edge_count + 1 <= last);
+  endtask
+
+  function automatic void check_pin_low(int first, int last);
+    bit ok;
+    ok = pin_history[first-1] && pin_history[last+1];
+    for (int e = first; e <= last; e++) ok &= !pin_history[e];
+    if (!ok) fail($sformatf("bench: rst_n was not low at edges %0d to %0d alone", first, last));
+  endfunction
+
+  // Between two runs of one simulation: traffic drained, then a short core reset
+  task automatic settle();
+    traffic_on = 0;
+    gap_permille = 0;
+    full_scale = 0;
+    check_hard = 0;
+    quiet_amp = 0;
+    fast_handshake = 0;
+    gap_plan.delete();
+    disable_and_drain();
+    clk_cycles(CHECK_DELAY + 16);
+    core_reset(4);
+    clk_cycles(16);
+  endtask
+
   // RUN FRAME
   task automatic start_run();
     logic [31:0] data;
@@ -699,9 +1053,14 @@ module nebo_mlse_tb;
     $display("FIGURE latency_cycles %0d", latency_measured);
     if (words_checked == 0) fail("no LLR word checked");
     check_status_reads();
+    check_flag_reads();
+    drain_regfile_clock_check();
+    $display("register-file clocks: %0d rising edges of wclk and %0d of rclk checked, %0d with the port's enable low",
+             regfile_wclk_rises, regfile_rclk_rises, regfile_clock_errors);
     if (hard_errors > 0) fail($sformatf("%0d hard decisions differ from the transmitted bits", hard_errors));
-    $display("run %s: %0d LLR words checked, %0d of %0d STATUS reads judged, %0d errors",
-             test_name, words_checked, status_judged, status_first.size(), error_count);
+    $display("run %s: %0d LLR words checked, %0d of %0d STATUS reads judged, %0d of %0d STATUS.saturated reads judged, %0d clk edges, %0d errors",
+             test_name, words_checked, status_judged, status_first.size(), flag_reads_judged, flag_read_first.size(),
+             edge_count + 1, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -831,7 +1190,7 @@ module nebo_mlse_tb;
 
     // reset values
     reg_expect(ADDR_CTRL, 0, "CTRL reset");
-    reg_expect(ADDR_STATUS, 1, "STATUS reset");
+    status_expect_idle(1, "STATUS reset");
     reg_expect(ADDR_COEF, 0, "COEF reset");
     for (int i = 0; i < 4; i++) reg_expect(ADDR_LEVEL0 + 6'(i), level_word(SETUP_RESET, i), "LEVEL reset");
     reg_expect(ADDR_LATENCY, latency, "LATENCY");
@@ -848,7 +1207,7 @@ module nebo_mlse_tb;
     reg_write(ADDR_STATUS, 32'h0);
     reg_write(ADDR_LATENCY, 32'hFFFFFFFF);
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
-    reg_expect(ADDR_STATUS, 1, "STATUS after a write");
+    status_expect_idle(1, "STATUS after a write");
     reg_expect(ADDR_LATENCY, latency, "LATENCY after a write");
 
     // writes to unused addresses alias nothing
@@ -881,11 +1240,11 @@ module nebo_mlse_tb;
     enable_quiet();
     traffic_on = 1;
     reg_expect(ADDR_CTRL, 1, "CTRL set");
-    reg_expect(ADDR_STATUS, 0, "STATUS busy");
+    status_expect_idle(0, "STATUS busy");
     clk_cycles(200);
     traffic_on = 0;
     disable_and_drain();
-    reg_expect(ADDR_STATUS, 1, "STATUS drained");
+    status_expect_idle(1, "STATUS drained");
   endtask
 
   task automatic run_enable();
@@ -912,12 +1271,12 @@ module nebo_mlse_tb;
     // writes in traffic wait for a drained disable
     reg_setup(second);
     reg_expect(ADDR_COEF, {24'h0, second.coef}, "COEF reads back at once");
-    reg_expect(ADDR_STATUS, 0, "STATUS busy");
+    status_expect_idle(0, "STATUS busy");
     clk_cycles(150);
     reg_write(ADDR_CTRL, 0);
     reg_write(ADDR_COEF, {24'h0, second.coef});
     clk_cycles(latency + 8);
-    reg_expect(ADDR_STATUS, 1, "STATUS drained");
+    status_expect_idle(1, "STATUS drained");
     reg_write(ADDR_CTRL, 1);
     clk_cycles(200);
 
@@ -1160,22 +1519,390 @@ module nebo_mlse_tb;
     wait_cycle((WINDOW_SLOTS * (first_window + 25 * 48)) / LANES + 60);
   endtask
 
+  // STATUS.saturated: what sets it, what does not, and how it clears
+  task automatic run_flag();
+    int s, lane;
+    logic [125:0] word;
+    logic [125:0] words [8];
+    logic [17:0] at_top, at_bottom;
+    int prev17;
+    fast_handshake = 1;
+    quiet_amp = QUIET;
+    reg_write(ADDR_COEF, FLAG_COEF);
+    clk_cycles(4);
+
+    // in_valid high with CTRL.enable 0: no cycle is accepted
+    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    for (int n = edge_count + 2; n <= s; n++) plan_cycle(n, 1'b1, rail_word(n % 2));
+    finish_flag_read(1'b0, 1, "clamping samples with in_valid high and CTRL.enable 0");
+
+    // up to the edge that serves the CTRL write, which starts acceptance at the
+    // next edge; then in_valid low with clamping samples while enabled
+    reg_raise_timed(1'b1, ADDR_CTRL, 1, s);
+    for (int n = edge_count + 2; n <= s; n++) plan_cycle(n, 1'b1, rail_word(n % 2));
+    for (int n = s + 1; n <= s + 400; n++) plan_cycle(n, 1'b0, rail_word(n % 2));
+    finish_write(ADDR_CTRL, 1);
+    check_serve(s, "the CTRL write");
+    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    finish_flag_read(1'b0, 0, "clamping samples up to the enabling edge, and with in_valid low while enabled");
+    for (int n = edge_count + 1; n <= edge_count + 400; n++) begin
+      script_valid.delete(n);
+      script_data.delete(n);
+    end
+    traffic_on = 1;
+
+    // whitened samples at the rails, 63 and -64, in every lane, without a clamp
+    words[0] = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      words[1][7*lane +: 7] = (lane % 2 == 0) ? 7'(63) : 7'(0);
+      words[3][7*lane +: 7] = (lane % 2 == 1) ? 7'(63) : 7'(0);
+      words[5][7*lane +: 7] = (lane % 2 == 0) ? 7'(-64) : 7'(-1);
+      words[7][7*lane +: 7] = (lane % 2 == 1) ? 7'(-64) : 7'(-1);
+    end
+    words[2] = '0;
+    words[4] = '0;
+    words[6] = '0;
+    at_top = '0;
+    at_bottom = '0;
+    prev17 = 0;
+    foreach (words[i]) begin
+      if (clamp_lanes(words[i], prev17, FLAG_COEF) != 0) fail($sformatf("bench: rail pattern %0d clamps", i));
+      at_top |= lanes_at(words[i], prev17, 63);
+      at_bottom |= lanes_at(words[i], prev17, -64);
+      prev17 = sample_of(words[i], 17);
+    end
+    if (at_top != '1 || at_bottom != '1) fail("bench: rail patterns miss a lane");
+    s = edge_count + 3;
+    plan_cycle(s, 1'b1, '0);
+    foreach (words[i]) begin
+      plan_cycle(s + 1 + i, 1'b1, words[i]);
+      plan_outcome(s + 1 + i, 0);
+    end
+    while (edge_count < s + 8) @(negedge clk);
+    flag_expect(1'b0, 0, "whitened samples at 63 and -64 in every lane, none clamped");
+
+    // set, kept by reads and by writes with bit 1 low, cleared by writes with bit 1 high
+    flag_set_by(9, 1'b1, "a clamp of lane 9");
+    flag_expect(1'b1, 0, "a second read");
+    reg_write(ADDR_STATUS, 32'h0);
+    flag_expect(1'b1, 0, "after a write of 0");
+    reg_write(ADDR_STATUS, 32'hFFFFFFFD);
+    flag_expect(1'b1, 0, "after a write of FFFFFFFD");
+    reg_write(ADDR_STATUS, 32'h2);
+    flag_expect(1'b0, 0, "after a write of 2");
+    flag_set_by(8, 1'b0, "a clamp of lane 8");
+    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+    flag_expect(1'b0, 0, "after a write of FFFFFFFF");
+
+    // lane 0 takes x_prev from the last accepted cycle, not from an empty one
+    for (int r = 0; r < 2; r++) begin
+      reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+      word = quiet_word();
+      word[7*17 +: 7] = 7'(0);
+      plan_cycle(s - 8, 1'b1, word);
+      plan_outcome(s - 8, 0);
+      word[7*17 +: 7] = r ? 7'(-2) : 7'(1);
+      plan_cycle(s - 7, 1'b0, word);
+      word = quiet_word();
+      word[6:0] = r ? 7'(-64) : 7'(63);
+      plan_cycle(s - 6, 1'b1, word);
+      plan_outcome(s - 6, 0);
+      finish_flag_read(1'b0, 0, $sformatf("lane 0 at %0d after an empty cycle", r ? -64 : 63));
+    end
+
+    // the lag: accepted at edge n, a read served at n+4 shows it and one at n+3 does not
+    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    plan_clamp(s - 4, 5, 1'b1);
+    finish_flag_read(1'b1, 0, "a read served four edges after the clamped cycle");
+    check_serve(s, "the read");
+    reg_write(ADDR_STATUS, 32'h2);
+    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    plan_clamp(s - 3, 12, 1'b0);
+    finish_flag_read(1'b0, 0, "a read served three edges after the clamped cycle");
+    check_serve(s, "the read");
+    flag_expect(1'b1, 0, "the read after it");
+
+    // a clear on the edge of a set: the set wins; on the edge after it: cleared
+    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
+    plan_clamp(s - 3, 14, 1'b1);
+    finish_write(ADDR_STATUS, 32'h2);
+    check_serve(s, "the clear");
+    flag_expect(1'b1, 0, "a set and a clear on one edge");
+    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
+    plan_clamp(s - 4, 3, 1'b0);
+    finish_write(ADDR_STATUS, 32'h2);
+    check_serve(s, "the clear");
+    flag_expect(1'b0, 0, "a clear on the edge after a set");
+    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
+    plan_clamp(s - 2, 0, 1'b1);
+    finish_write(ADDR_STATUS, 32'h2);
+    check_serve(s, "the clear");
+    flag_expect(1'b1, 0, "a set on the edge after a clear");
+    clk_cycles(20);
+  endtask
+
+  // Every lane alone clamped at each rail sets the flag: lanes 0 to 17 with even
+  // lanes at the upper rail, then 17 to 0 with odd lanes at the upper rail
+  task automatic run_flag_lanes();
+    int lane;
+    fast_handshake = 1;
+    quiet_amp = QUIET;
+    reg_write(ADDR_COEF, FLAG_COEF);
+    enable_quiet();
+    traffic_on = 1;
+    clk_cycles(4);
+    flag_expect(1'b0, 0, "before the lane runs");
+    for (int i = 0; i < 2 * LANES; i++) begin
+      lane = (i < LANES) ? i : 2 * LANES - 1 - i;
+      flag_set_by(lane, i % 2 == 0, $sformatf("lane %0d alone clamped at the %s rail", lane, i % 2 == 0 ? "upper" : "lower"));
+      reg_write(ADDR_STATUS, 32'h2);
+    end
+    flag_expect(1'b0, 0, "after the lane runs");
+    clk_cycles(20);
+  endtask
+
+  // Each reset alone in traffic with the flag set, and an access in the first
+  // cycle after it
+  task automatic run_flag_resets();
+    int s;
+    fast_handshake = 1;
+    quiet_amp = QUIET;
+    reg_write(ADDR_COEF, FLAG_COEF);
+    enable_quiet();
+    traffic_on = 1;
+    clk_cycles(20);
+    flag_set_by(4, 1'b1, "a clamp of lane 4");
+
+    // register-port reset: the flag stays, and a read sampled at the first
+    // reg_clk edge after the reset returns it
+    // pin low at edges A to A+2, reset edges A+2 to A+4: raised after the last
+    // of them, sampled at A+5
+    fork
+      reg_reset(3);
+      begin
+        repeat (6) @(negedge reg_clk);
+        reg_raise_now(1'b0, ADDR_STATUS, '0);
+      end
+    join
+    finish_flag_read(1'b1, 0, "a read in the first reg_clk cycle after a register-port reset");
+    reg_write(ADDR_STATUS, 32'h2);
+    flag_expect(1'b0, 0, "a clear after a register-port reset");
+    flag_set_by(11, 1'b0, "a clamp of lane 11");
+
+    // core reset in traffic: the flag clears; a read whose third edge is the
+    // last reset edge is served at the first edge after it
+    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    pin_reset_edges(s - 4, s - 2);
+    finish_flag_read(1'b0, -1, "a read served at the first edge after a core reset");
+    check_serve(s, "the read");
+    check_pin_low(s - 4, s - 2);
+    reg_expect(ADDR_COEF, 0, "COEF after the core reset");
+
+    // the flag works after it
+    reg_write(ADDR_COEF, FLAG_COEF);
+    reg_write(ADDR_CTRL, 1);
+    clk_cycles(4);
+    flag_set_by(17, 1'b1, "a clamp of lane 17 after the core reset");
+    clk_cycles(20);
+  endtask
+
+  // A clamp accepted at the first low edge A of rst_n, or at A+1, under resets
+  // of one and two low edges, never sets the flag: STATUS read at the first and
+  // at the third edge after the reset
+  task automatic run_r17();
+    int s, a, b, lane, index;
+    bit upper;
+    fast_handshake = 1;
+    quiet_amp = QUIET;
+    index = 0;
+    for (int length = 1; length <= 2; length++) begin
+      for (int offset = 0; offset <= 1; offset++) begin
+        for (int third = 0; third <= 1; third++) begin
+          lane = 1 + (5 * index) % 17;
+          upper = index % 2 == 0;
+          // the cycles that the last reset dropped have drained
+          while (!model_idle(edge_count + 1)) @(negedge clk);
+          traffic_on = 0;
+          reg_write(ADDR_COEF, FLAG_COEF);
+          reg_write(ADDR_CTRL, 1);
+          traffic_on = 1;
+          clk_cycles(4);
+          // the same clamp sets the flag when no reset follows
+          flag_set_by(lane, upper, $sformatf("control clamp of lane %0d", lane));
+          reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+          b = third ? s - 4 : s - 2;
+          a = b - length;
+          plan_clamp(a + offset, lane, upper);
+          fork
+            pin_reset_edges(a, b - 1);
+            finish_flag_read(1'b0, -1, $sformatf("clamp at A+%0d, reset of %0d edges, read at edge B+%0d",
+                                                 offset, length, third ? 4 : 2));
+          join
+          check_serve(s, "the read");
+          check_pin_low(a, b - 1);
+          index++;
+        end
+      end
+    end
+    clk_cycles(20);
+  endtask
+
+  // A write of 1 to STATUS cut off by a register-port reset is served again
+  // after it, and clears the flag with a clamp that came in between
+  task automatic run_r20();
+    int s, first, last, edge_a, cut;
+    logic [31:0] data;
+    fast_handshake = 1;
+    quiet_amp = QUIET;
+    reg_write(ADDR_COEF, FLAG_COEF);
+    enable_quiet();
+    traffic_on = 1;
+    clk_cycles(20);
+
+    // served by the core, then cut off before reg_ack: rst_n low at the edge
+    // before the one that samples it
+    flag_set_by(6, 1'b1, "a clamp of lane 6");
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    edge_a = reg_edge_count + 1;
+    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
+    cut = request_edge;
+    note_clear(request_edge, request_edge);
+    plan_clamp(s + 2, 7, 1'b0);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    // reset edges A+2 and A+3; the held request is sampled once the cut-off
+    // acknowledge is back low, at most four edges after the first edge after it
+    first = edge_a + 4;
+    request_edge = first;
+    reg_wait_ack(7, data);
+    if (data != 0) fail($sformatf("held write acknowledged with data %h", data));
+    last = reg_edge_count - 2 < first + 4 ? reg_edge_count - 2 : first + 4;
+    if (last < first) last = first;
+    note_clear(first, last);
+    reg_drop();
+    reg_wait_release(3);
+    check_serve_at(cut, s, "the cut-off write");
+    flag_expect(1'b0, 0, "after a write of 2 served, cut off before reg_ack, and served again");
+
+    // acknowledged, the request still high: cut off, and served again
+    flag_set_by(15, 1'b0, "a clamp of lane 15");
+    reg_raise(1'b1, ADDR_STATUS, 32'h2);
+    reg_wait_ack(3, data);
+    note_clear(request_edge, request_edge);
+    plan_clamp(edge_count + 4, 2, 1'b1);
+    reg_reset(2);
+    // pin low at two edges, reset edges at the next two; the first edge after
+    // them is three after the last edge seen
+    first = reg_edge_count + 3;
+    repeat (2) @(negedge reg_clk);
+    if (reg_ack) fail("reg_ack high after the register reset edges");
+    request_edge = first;
+    reg_wait_ack(7, data);
+    if (data != 0) fail($sformatf("held write acknowledged with data %h", data));
+    last = reg_edge_count - 2 < first + 4 ? reg_edge_count - 2 : first + 4;
+    if (last < first) last = first;
+    note_clear(first, last);
+    reg_drop();
+    reg_wait_release(3);
+    flag_expect(1'b0, 0, "after an acknowledged write of 2, cut off with reg_req high, and served again");
+
+    // raised while the port is in reset, so sampled only after it, with a clamp
+    // while it waits
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    edge_a = reg_edge_count + 1;
+    repeat (2) @(negedge reg_clk);
+    reg_raise_now(1'b1, ADDR_STATUS, 32'h2);
+    plan_clamp(edge_count + 4, 13, 1'b1);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    // reset edges A+2 to A+4, no handshake stood: sampled at A+5
+    request_edge = edge_a + 5;
+    finish_write(ADDR_STATUS, 32'h2);
+    if (reg_edge_clk[request_edge] <= planned_clamp_edge[planned_clamp_edge.size() - 1])
+      fail("bench: the clamp came after the held write was sampled");
+    flag_expect(1'b0, 0, "after a write of 2 held over a register-port reset");
+
+    // the flag works after all of it
+    flag_set_by(10, 1'b1, "a clamp of lane 10");
+    clk_cycles(20);
+  endtask
+
+  // Survivor 13 (runs/mutants.rst): levels that depend on the previous symbol,
+  // a core reset with stale samples in tile 1's history, the levels written
+  // again while disabled, and the first accepted cycle at frame cycle 3, 4 or
+  // 5 modulo 16, so that tile 1's window that starts at lane 12 of the cycle
+  // before is entered with an empty start cycle and an empty leading warm-up
+  task automatic run_survivor13();
+    setup_t setup;
+    int phases [6] = '{3, 4, 5, 5, 4, 3};
+    int target, now, window;
+    symbol_step = 12;
+    post_q6 = 32;
+    noise_span = 120;
+    setup = channel_setup(12, 32, 0);
+    reg_setup(setup);
+    enable_quiet();
+    traffic_on = 1;
+    clk_cycles(latency + 100);
+    foreach (phases[i]) begin
+      core_reset(2 + i);
+      traffic_on = 0;
+      gap_plan.delete();
+      clk_cycles(8);
+      reg_setup(setup);
+      reg_write(ADDR_CTRL, 1);
+      now = epoch.cycles();
+      target = now + 4;
+      while (target % 16 != phases[i]) target++;
+      plan_gap(now, target - now);
+      traffic_on = 1;
+      wait_cycle(target + 240);
+      window = (LANES * target) / WINDOW_SLOTS;
+      if (window % 6 != 1 || (WINDOW_SLOTS * window) / LANES != target - phases[i] + 2)
+        fail($sformatf("bench: cycle %0d is not in a window of tile 1 that starts two cycles before", target));
+      for (int c = 0; c < target; c++) if (epoch.accepted(c)) fail($sformatf("bench: cycle %0d accepted before %0d", c, target));
+      if (!epoch.accepted(target)) fail($sformatf("bench: cycle %0d not accepted", target));
+    end
+  endtask
+
+  // +test names one run, or several separated by commas, which follow each other
+  // in one simulation with a drained pipeline and a short core reset between them
   initial begin
+    string names [$];
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     start_run();
-    case (test_name)
-      "workload": run_workload();
-      "gaps": run_gaps();
-      "core_reset": run_core_reset();
-      "reset_handshake": run_reset_handshake();
-      "reg_reset": run_reg_reset();
-      "registers": run_registers();
-      "enable": run_enable();
-      "filter": run_filter();
-      "snr": run_snr();
-      "random": run_random();
-      "warmup": run_warmup();
-      default: fail({"unknown run ", test_name});
-    endcase
+    foreach (names[i]) begin
+      if (i > 0) settle();
+      case (names[i])
+        "workload": run_workload();
+        "gaps": run_gaps();
+        "core_reset": run_core_reset();
+        "reset_handshake": run_reset_handshake();
+        "reg_reset": run_reg_reset();
+        "registers": run_registers();
+        "enable": run_enable();
+        "filter": run_filter();
+        "snr": run_snr();
+        "random": run_random();
+        "warmup": run_warmup();
+        "flag": run_flag();
+        "flag_lanes": run_flag_lanes();
+        "flag_resets": run_flag_resets();
+        "r17": run_r17();
+        "r20": run_r20();
+        "survivor13": run_survivor13();
+        default: fail({"unknown run ", names[i]});
+      endcase
+    end
     finish_run();
   end
 
