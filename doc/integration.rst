@@ -182,7 +182,7 @@ Revision
 --------
 
 ``ID`` reads the block code ``0x4D4C53`` in bits 31:8 over the revision in
-bits 7:0, which is ``0x01`` from release 1.2. Each revision bit is the
+bits 7:0. Each revision bit is the
 output of a tie cell of its own, ``u_config.g_revision[b].u_bit.g_tie.u_tie``
 (TIEHI for a 1, TIELO for a 0). Beside each stands a spare tie cell of the
 other value, ``spare_rev<b>_tielo`` or ``spare_rev<b>_tiehi``, so a
@@ -190,6 +190,34 @@ metal-only revision of the block sets any revision by moving the changed
 bits' nets from their tie cells to these spares. The chip tells such a
 revision from ``ID`` alone, and its floorplan, pins and timing models stay
 those of the base.
+
+========  ========  ============  =========================================================
+Release   ``ID``    Base          Change
+========  ========  ============  =========================================================
+1.0       --        own           first sign-off, revision bits not yet in metal
+1.1       --        own           register-file clocks gated by their enables
+1.2       0x01      own           spare groups and the revision on tie cells
+1.3       0x02      release 1.2   ``STATUS.saturated``, in metal alone on release 1.2's base
+========  ========  ============  =========================================================
+
+Releases 1.0 and 1.1 read ``ID`` as ``0x4D4C5301`` from ordinary constant
+logic. Release 1.3 is release 1.2's routed top with new metal and vias only,
+and release 1.2's tile with its views, so its floorplan, pins and the
+tile's views are release 1.2's. The top's timing models are written again
+from the changed top.
+
+Saturation flag
+---------------
+
+``STATUS.saturated`` (release 1.3) is set by every accepted cycle in which
+the filter clamped a lane, and software clears it by writing 1 to bit 1 of
+``STATUS``. A set flag means that the equalizer's output scale breaks the
+interface's limit on the outer level, so the chip's firmware should read it
+after each change of the equalizer's scale and clear it once read. After a
+register-port reset the firmware reads ``STATUS`` before it clears the flag,
+because a clear that the reset cut off is served again (*Nebo-MLSE
+interface*, section Resets). The flag adds no port and no timing path at the
+block's edge.
 
 Metal-only changes
 ------------------
@@ -212,37 +240,44 @@ of the routed base as follows.
    the nearest leaf. Beside a capture or reversal buffer the nearest leaf is
    a clock gate's output that runs in a few cycles of each frame, and beside
    the register port it may be ``reg_clk``, which would make an unlisted
-   crossing. A spare flop stays off the chains unless it copies a chained
-   register, in which case it takes that register's scan input and enable
-   so that it holds the same bit in shift.
+   crossing. A spare flop that holds a functional register joins a chain,
+   with the scan enable of the register beside it, just ahead of that
+   register, whose scan input it takes.
 4. ``make metal-eco-LEVEL`` runs the change on the routed base, removes the
    touched nets' wires, routes them again and writes the result as the
    flow variant ``metal_eco`` with its GDS (``build/LEVEL/metal_eco``). The
    base itself is not written.
-5. ``make signoff-metal-LEVEL`` judges it: the sign-off's frozen check with
-   the base layers, the pins, their order and the outline kept, together
-   with equivalence, the RTL check, routing, DRC, LVS and timing. For a
-   change of function, equivalence and the RTL check compare against the
-   changed RTL, in a scratch copy of the project.
-6. ``scripts/wiring_diff.py`` lists the nets rerouted and the layers whose
-   wiring changed, which decides the masks of the revision.
+5. A change of function is judged by the level's own sign-off, with a
+   ``[frozen]`` section against the base that keeps the base layers, the
+   pins, their order, the outline and the layers the change does not use,
+   and with equivalence and the RTL check against the changed RTL. The RTL
+   change stands as a patch in ``eco/``, which ``make`` applies to a copy,
+   so that the frozen RTL still builds the base. A change that keeps the
+   function is judged by ``make signoff-metal-LEVEL`` against the base.
+6. ``scripts/wiring_diff.py --touched`` lists the nets rerouted, those that
+   the change did not touch among them, and the layers whose wiring
+   changed, which decides the masks of the revision.
+7. A spare flop that stands for a functional register joins a chain in the
+   same change, and the scan check reads it from an explicit list
+   (``eco/release_1_3/chained_spares.txt``).
 
-The qualifying changes of release 1.2 are recorded in
-``runs/release_1_2.rst``.
+Release 1.3 is such a change (``runs/release_1_3.rst``). The qualifying
+changes of release 1.2 are recorded in ``runs/release_1_2.rst``.
 
 Scan
 ----
 
 Every flop is a scan flop, and the clock gates take ``scan_en`` as their
-test enable, so every flop shifts. The spare flops are the exception: 24 in
-each tile and 24 in the top (``spare_g*_flop``) have their clock, data, scan
-input and enable tied low and stand on no chain. ``scan_en`` high selects the shift mode,
+test enable, so every flop shifts. The unused spare flops are the exception:
+24 in each tile and 14 in release 1.3's top (``spare_g*_flop``) have their
+clock, data, scan input and enable tied low and stand on no chain. The ten
+top spare flops that release 1.3 uses are on the chains. ``scan_en`` high selects the shift mode,
 in which ``clk`` and ``reg_clk`` both run at 10 ns.
 
 ===========  ===========  ==============  ==================================================
 Chains       Clock        Flops each      Path
 ===========  ===========  ==============  ==================================================
-0 to 15      ``clk``      2,897 to 3,060  ``scan_in[i]``, the top's flops west of the
+0 to 15      ``clk``      2,953 to 2,962  ``scan_in[i]``, the top's flops west of the
                                           die's middle, chain ``i`` of tiles 0 to 5
                                           (467 to 494 flops each), the top's flops east of
                                           it, ``scan_out[i]``
@@ -250,7 +285,11 @@ Chains       Clock        Flops each      Path
                                           ``scan_out[16]``
 ===========  ===========  ==============  ==================================================
 
-Each of chains 0 to 15 holds 94 to 96 of the top's flops. Chain ``i`` has
+The lengths are those of release 1.3's top, from ``make scan-top`` on the
+changed top. Each of chains 0 to 15 holds 97 to 100 of the top's flops.
+Release 1.3's ten flops stand on chains 0, 1, 2, 3, 5, 6, 8, 11 and 14 (two
+on chain 14), each just ahead of the register whose clock leaf it takes.
+Chain ``i`` has
 the same length in every tile. The tile's chains are stitched again by clock
 leaf once its tree stands (``flow/mlse_tile/clock_tree.mk``), and they
 differ by up to 27 flops. In the build of ``dc2e4f7`` tile chains 0, 1, 4, 5, 6, 9, 11, 12 and 15 and top chains 4, 5,

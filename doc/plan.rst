@@ -558,7 +558,18 @@ The strips keep release 1.1's widths (7.344 um west and 4.320 um east), so
 the tiles and the east pins do not move, and the 36 um2 of spares and
 revision cells raise the strips' utilization instead. The top's farthest
 logic cells are the repair buffers in the channels between tiles, up to
-245.5 um from a group, where no fix of function is expected.
+245.5 um from a group (at 239.0, 122.8 um, in the channel between tiles 2
+and 3).
+
+Those buffers only repeat the sample, level and LLR buses from one tile to
+the next. Every register and every decision on those buses lies inside the
+tiles, so a fix of function there is a fix of the tile, made with the tile's
+own groups. A fix that needs a gate on a bus between tiles would be made at
+the bus's end in the west or east strip, where the groups are. A group at a
+channel's north or south end would still stand up to 112 um (half the
+channel's height) from the channel's middle, and would take rows of a
+channel that is about 8.5 um wide and that the repair buffers already fill.
+We therefore put no group at the channels' ends.
 
 The groups are placed by ``flow/common/spare_cells.tcl`` after global
 placement and before detailed placement. The level's own script finds the
@@ -582,6 +593,116 @@ layout). A metal-only change sets any revision by moving each changed bit's
 net from its tie cell to the spare beside it. The block code in bits 31:8 is
 ordinary constant logic.
 
+Saturation flag
+---------------
+
+Release 1.3 adds ``STATUS.saturated`` (see :doc:`interface`, section
+Saturation flag) and sets the revision to 0x02, as a metal-only change of the
+top on release 1.2's routed base. The tile does not change. The logic takes
+the form that the spares can build, and the RTL states it register for
+register.
+
+Taps
+~~~~
+
+The change was sized from the routed top before the RTL was written. The
+filter's stage 2 decides per lane whether the sum fits 7 bits, but synthesis
+merged that decision into the output multiplexer: no lane has a single
+in-range net. Each lane has instead two selects, shared by the multiplexers
+of output bits 0 to 5 (bit 6 is the sum's sign alone):
+
+- an AO21 whose output is 0 when the sum lies above 63 (the upper clamp),
+- an OA21 whose output is 1 when it lies below -64 (the lower clamp).
+
+A lane is in range when the AO21 is 1 and the OA21 is 0. A random
+simulation of the netlist's cones against the RTL's sum showed this for all
+18 lanes, and the equivalence of the changed top proves it. The change
+script finds both nets by query (the two inputs that the
+multiplexers of bits 0 to 5 share, told apart by their drivers' cells). The
+register side found these nets: the served-write strobe as the two AND
+inputs of the register gate's AO21 enable (its third input is the core
+reset), the address flops' QN outputs (no net decodes address 0x02 alone),
+write-data bit 1 at its flop's QN, stage 2 of the accepted flags at its
+flop's QN, and bit 1 of the read multiplexer on the A input of the read
+data register's AO32 that bit 0's AO32 does not share.
+
+Sizing
+~~~~~~
+
+With two selects per lane, the plan's one NAND2 per lane pair no longer
+forms the pair's flag, and the spare set has no three-input cell. We sized
+the change again before the RTL was written. Two designs fit the spares:
+
+- Four lanes per pair of flags (AND of the AO21s, OR of the OA21s), two gate
+  levels each and ten flops. A group of four lanes spans two strip groups,
+  so one first-level gate of each flag drives about 20 um to the other
+  group. On a trial layout the new endpoints reached +17.3 ps at SS, and a
+  group's BUFx4 on that wire made it worse (+15.2 ps).
+- One flag per lane pair, ``in_range = NOR2(NAND2(AO21 a, AO21 b),
+  INV(NOR2(OA21 a, OA21 b)))``, three levels, with all of its cells and its
+  flop in the pair's own strip group. On a trial layout the new endpoints
+  reached +51.1 ps at SS.
+
+We took the second. Each pair takes the nearest strip group that no earlier
+pair took, which gives the nine pairs groups ``g01`` to ``g09`` in order.
+The flop holds ``in_range``, so its QN gives the pair's clamp to the OR in
+the next cycle. The plan's first budget was nine NAND2 and nine flops on the
+lane side and about 23 cells and one flop on the register side. The table
+gives what the routed change uses by type, against the spares in reach (the
+west strip's 11 groups and the register port's 2):
+
+==========  ========  =========  =============  ====
+Cell        In reach  Lane side  Register side  Left
+==========  ========  =========  =============  ====
+NAND2x1     26        9          3              14
+NOR2x1      26        18         2              6
+INVx2       26        9          3              14
+AOI22x1     13        0          10             3
+OAI22x1     13        0          4              9
+SDFHx1      13        9          1              3
+XOR2x1      13        0          0              13
+BUFx4       13        0          0              13
+==========  ========  =========  =============  ====
+
+The register side takes 22 gates and one flop: the nine-input OR with its
+qualification (nine cells), the 0x02 decode (five), the clear (three), the
+sticky flag's next state (three) and the read bit (two). An AOI22 with A2
+left tied high serves as AOI21, and one with A2 and B2 tied high as NOR2;
+an OAI22 with A2 and B2 tied low serves as NAND2. The change script takes
+the nearest free cell of the types that serve a function, so the register
+side uses the groups' AOI22 and OAI22 where they are nearer than a free
+NOR2 or NAND2. The revision uses the two revision spares beside bits 0 and
+1. ``runs/release_1_3.rst`` lists every used cell by name and place.
+
+Logic and timing
+~~~~~~~~~~~~~~~~
+
+- Each lane select gains one gate input and a wire within its pair's group
+  (R18). The filter's output registers lost 4.8 ps at SS on a trial layout.
+- The pair flops take the clock leaf, scan enable and chain position of the
+  output register of the pair's first lane (the R14 rule), and join its
+  chain just ahead of it. The sticky flop stands for a register on ungated
+  ``clk`` and takes the leaf, scan enable and chain place of
+  ``reg_ack_core``, the register port's ungated register beside it.
+- The nine clamps are ORed in the next cycle and qualified by stage 2 of the
+  accepted flags, which the core reset clears (R17). The filter's own valid
+  has no reset and is not used.
+- The sticky flop has no reset pin. It holds ``saturated_n``, so that its QN
+  gives the flag to the read multiplexer, and its D is ``core_reset |
+  !(set | saturated & !clear)``.
+- Every new flop joins a chain in the same change, so the chains grow by ten
+  flops (R19).
+
+Routing
+~~~~~~~
+
+The change is routed incrementally: only nets that the change touched lose
+their wires and are routed again. On M1 to M5 alone the new nets would fit,
+but three of the touched nets of release 1.2 already run on M6 and M7 (the
+revision's tie net of bit 0, read data bit 1 and the core reset's branch),
+so the change rewrites those masks as well. M8, M9 and the vias V7 and V8
+are held by the sign-off's frozen check.
+
 RTL freeze
 ----------
 
@@ -596,6 +717,12 @@ of 4 (``3342134``), the frozen coefficient was held in six copies for the
 top's worst path (``2bba8ae``, section Configuration), and the ID's
 revision bits moved onto tie cells (``c410145``, section Spare cells). The
 function and both outlines did not change.
+Release 1.3 changes function (section Saturation flag). Its RTL change is
+``eco/release_1_3/rtl.patch``, which ``make`` applies to a copy of the frozen
+RTL in ``build/release_1_3/rtl``, so that ``rtl/`` still builds release 1.2's
+base exactly. The change touches the filter (nine pair flags), the accepted
+flags (an output of stage 2), the configuration (the sticky flag, its clear
+and its read bit, and revision 0x02) and their wiring at the top.
 The routed sizes at the freeze come from the whole sign-off runs recorded in
 ``runs/signoff.csv``.
 
