@@ -47,7 +47,6 @@
       "build/release_1_3/rtl/top/mlse_whitening_filter.sv",
       "build/release_1_3/rtl/nebo_mlse.sv",
       "tb/mlse_model_pkg.sv",
-      "tb/mlse_regfile_clock_check.sv",
       "tb/nebo_mlse_tb.sv"
     ],
     "inc": [],

@@ -52,7 +52,6 @@
     "top": "nebo_mlse_tb",
     "files": [
       "tb/mlse_model_pkg.sv",
-      "tb/mlse_regfile_clock_check.sv",
       "tb/nebo_mlse_tb.sv"
     ],
     "inc": [],

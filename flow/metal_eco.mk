@@ -63,7 +63,9 @@ timing-metal-tile: $(TILE_METAL_RESULTS)/6_final.odb
 # The new RTL is synthesized on its own, as the reference that equivalence
 # proves the changed top against. The layout is never built from it.
 TOP_SYNTH_1_3 := $(TOP_DIR)/synth_1_3
-TOP_SYNTH_1_3_STAMP := $(TOP_SYNTH_1_3)/stamp.$(call hash_of,$(TOP_RTL_1_3) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP) $(RTL_1_3_STAMP))
+# The RTL copy is made during the build, so the stamp hashes its sources by
+# the copy's stamp name.
+TOP_SYNTH_1_3_STAMP := $(TOP_SYNTH_1_3)/stamp.$(call hash_of,$(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP) $(RTL_1_3_STAMP))
 
 synth-top-1.3: $(TOP_SYNTH_1_3_STAMP)
 

@@ -10,10 +10,16 @@ test-e3:
 test-xprop:
 	SIMULATE="$(SIMULATE)" tests/run_xprop.sh
 
-tests: test-e5 test-e3 test-xprop
+# The register files' clocks rise only with their port's enable. The check
+# is bound inside the design, which the sign-off bench may not do, so it runs
+# here on the bench's runs.
+test-regfile-clocks: rtl-1.3
+	tests/run_regfile_clocks.sh
+
+tests: test-e5 test-e3 test-xprop test-regfile-clocks
 
 # The mutant check's survivors, compared word by word with the design
 survivors: rtl-1.3
 	tests/run_survivors.sh
 
-.PHONY: test-e5 test-e3 test-xprop tests survivors
+.PHONY: test-e5 test-e3 test-xprop test-regfile-clocks tests survivors
