@@ -62,15 +62,15 @@
       "+test=workload",
       "+test=gaps",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=reset_handshake",
-      "+test=reg_reset",
-      "+test=registers",
-      "+test=enable",
-      "+test=filter",
+      "+test=reset_handshake,flag_resets",
+      "+test=reg_reset,r20",
+      "+test=registers,flag",
+      "+test=enable,r17",
+      "+test=filter,flag_lanes",
       "+test=snr",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=warmup"
+      "+test=warmup,survivor13"
     ]
   },
   "spec": "doc/plan.rst",

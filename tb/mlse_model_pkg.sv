@@ -332,6 +332,7 @@ package mlse_model_pkg;
   // mlse_regfile_clock_check, bound into every fakeregfile_64x64, reports here,
   // and the bench passes each message to its own failure path.
   bit    bench_scan_en = 0;             // the bench's scan_en, as the checker sees it
+  bit    bench_reset_done = 0;          // a core reset edge has passed: flops hold reset values
   string regfile_clock_messages [$];
   int    regfile_clock_errors = 0;
   longint regfile_wclk_rises = 0;       // rising edges checked

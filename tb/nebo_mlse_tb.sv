@@ -327,6 +327,7 @@ module nebo_mlse_tb;
     int n;
     n = edge_count;
     drain_regfile_clock_check();
+    if (n >= 2 && reset_history[n]) bench_reset_done = 1;   // edges 0 and 1 are reset edges only by assumption
     if (n >= 0) begin
       out_valid_history[n] = out_valid;
       out_llr_history[n] = out_llr;
@@ -846,11 +847,11 @@ module nebo_mlse_tb;
     enable_state = data[0] ? ACCEPTED : EMPTY;
   endtask
 
-  // SATURATION FLAG HELPERS
+  // SATURATION FLAG ACCESSES
   // The flag runs whiten at c = 1/2 and send quiet samples, which stay far from
   // both rails, except in scripted cycles. A clamp is scripted at the clk edge
   // that must accept it, computed from the reg_clk edge that will sample a
-  // request raised at a falling edge of reg_clk.
+  // request raised with reg_clk low.
   localparam int FLAG_COEF = 32;
   localparam int QUIET = 20;           // |y| <= 30 for quiet lanes, <= 52 beside a rail
 
@@ -926,16 +927,21 @@ module nebo_mlse_tb;
     return edge_count + int'($floor((t - clk_last_time) / clk_period_seen));
   endfunction
 
-  // Raises a request at the next falling edge of reg_clk and returns the clk edge
-  // that serves it: the third after the reg_clk edge that samples it
-  task automatic reg_raise_timed(bit we, logic [5:0] addr, logic [31:0] data, output int serve);
+  // Raises a request (at once if reg_clk is low and handshakes are fast) and
+  // returns the clk edge that serves it: the third after the reg_clk edge that
+  // samples it
+  // The next rising edge of reg_clk, which first rises half a period after REG_PHASE_NS
+  function automatic realtime next_reg_rise();
     realtime t;
-    if (!(fast_handshake && reg_clk === 1'b0)) @(negedge reg_clk);
-    // the next rising edge of reg_clk, which samples the request; reg_clk
-    // first rises half a period after REG_PHASE_NS
     t = REG_PHASE_NS + REG_PERIOD_NS / 2.0;
-    t = t + REG_PERIOD_NS * ($floor(($realtime - t) / REG_PERIOD_NS) + 1);
-    serve = clk_edge_before(t) + 3;
+    return t + REG_PERIOD_NS * ($floor(($realtime - t) / REG_PERIOD_NS) + 1);
+  endfunction
+
+  task automatic reg_raise_timed(bit we, logic [5:0] addr, logic [31:0] data, output int serve);
+    // at least 8 ns before the edge that samples it, so that cycles can be
+    // planned some edges ahead of the serving edge
+    if (!(fast_handshake && reg_clk === 1'b0 && next_reg_rise() - $realtime > 8.0)) @(negedge reg_clk);
+    serve = clk_edge_before(next_reg_rise()) + 3;
     reg_raise_now(we, addr, data);
   endtask
 
@@ -945,47 +951,135 @@ module nebo_mlse_tb;
                      reg_edge_clk.exists(r) ? reg_edge_clk[r] : -1, serve - 3));
   endfunction
 
-  function automatic void check_serve(int serve, string what);
-    check_serve_at(request_edge, serve, what);
-  endfunction
+  // ACCESS AND PLANNING PROCESSES
+  // The flag runs hand their accesses, their judging and their planned clamps
+  // to these processes, so that the simulator builds each of them once rather
+  // than at every call.
+  bit          acc_go = 0;
+  bit          acc_we;
+  logic [5:0]  acc_addr;
+  logic [31:0] acc_wdata;
+  logic [31:0] acc_rdata;
+  int          acc_expect;          // a read of STATUS: bit 1 expected, or -1
+  int          acc_idle;            // bit 0 expected, or -1
+  string       acc_what;
+  int          acc_lane;            // a clamp of this lane, or -1,
+  bit          acc_upper;           // at this rail,
+  int          acc_ahead;           // this many edges before the serving edge
+  int          acc_serve;
+  event        acc_raised;
 
-  // Completes a raised read of STATUS and checks bit 1 against the run's
-  // expectation, bit 0 where `idle` is 0 or 1, and bits 31:2
-  task automatic finish_flag_read(bit expected, int idle, string what);
-    logic [31:0] data;
-    reg_wait_ack(3, data);
+  initial forever begin
+    wait (acc_go);
+    reg_raise_timed(acc_we, acc_addr, acc_wdata, acc_serve);
+    if (acc_lane >= 0) plan_clamp(acc_serve - acc_ahead, acc_lane, acc_upper);
+    -> acc_raised;
+    reg_wait_ack(3, acc_rdata);
+    // a write enters the model at reg_ack, as reg_write has it
+    if (acc_we) judge_write(acc_addr, acc_wdata, acc_rdata);
     reg_drop();
     reg_wait_release(3);
+    if (!acc_we && acc_expect >= 0) judge_flag_read(acc_rdata, acc_expect[0], acc_idle, acc_what);
+    acc_go = 0;
+  end
+
+  int   plan_n, plan_lane;
+  bit   plan_upper;
+  event plan_go, plan_done;
+
+  initial forever begin
+    @(plan_go);
+    plan_clamp(plan_n, plan_lane, plan_upper);
+    -> plan_done;
+  end
+
+  // plan_clamp through the planning process, in no time
+  task automatic plan_clamp_at(int n, int lane, bit upper);
+    plan_n = n;
+    plan_lane = lane;
+    plan_upper = upper;
+    -> plan_go;
+    @(plan_done);
+  endtask
+
+  // Raises a request and returns at once with the edge that will serve it
+  task automatic acc_raise(bit we, logic [5:0] addr, logic [31:0] data, output int serve,
+                           input int expect_flag = -1, input int idle = -1, input string what = "",
+                           input int lane = -1, input bit upper = 0, input int ahead = 0);
+    acc_we = we;
+    acc_addr = addr;
+    acc_wdata = data;
+    acc_expect = expect_flag;
+    acc_idle = idle;
+    acc_what = what;
+    acc_lane = lane;
+    acc_upper = upper;
+    acc_ahead = ahead;
+    acc_go = 1;
+    @(acc_raised);
+    serve = acc_serve;
+  endtask
+
+  // Waits for the end of the handshake, which the access process has judged
+  task automatic acc_finish(output logic [31:0] rdata);
+    wait (!acc_go);
+    rdata = acc_rdata;
+  endtask
+
+  // Judges a read of STATUS: bit 1 against the run's expectation, bit 0 where
+  // `idle` is 0 or 1, and bits 31:2; bit 1 is also left to the flag model
+  function automatic void judge_flag_read(logic [31:0] data, bit expected, int idle, string what);
     if (data[31:2] != 0) fail($sformatf("%s: STATUS reads %h", what, data));
     if (data[1] !== expected)
       fail($sformatf("%s: STATUS.saturated reads %0b, expected %0b (STATUS %h)", what, data[1], expected, data));
     if (idle >= 0 && data[0] !== idle[0])
       fail($sformatf("%s: STATUS.idle reads %0b, expected %0b", what, data[0], idle));
     note_flag_read(request_edge, request_edge, data[1], expected, what);
-  endtask
+  endfunction
 
-  task automatic flag_expect(bit expected, int idle, string what);
-    reg_raise(1'b0, ADDR_STATUS, '0);
-    finish_flag_read(expected, idle, what);
-  endtask
-
-  // Completes a raised write, and keeps a clear of the flag
-  task automatic finish_write(logic [5:0] addr, logic [31:0] data);
-    logic [31:0] rdata;
-    reg_wait_ack(3, rdata);
+  // Takes a served write into the model, and keeps a clear of the flag
+  function automatic void judge_write(logic [5:0] addr, logic [31:0] data, logic [31:0] rdata);
     if (rdata != 0) fail($sformatf("write to %h acknowledged with data %h", addr, rdata));
     apply_write(addr, data);
     if (addr == ADDR_STATUS && data[1]) note_clear(request_edge, request_edge);
-    reg_drop();
-    reg_wait_release(3);
+  endfunction
+
+  task automatic acc_write(logic [5:0] addr, logic [31:0] data);
+    int s;
+    logic [31:0] rdata;
+    acc_raise(1'b1, addr, data, s);
+    acc_finish(rdata);
+  endtask
+
+  task automatic acc_flag(bit expected, int idle, string what);
+    int s;
+    logic [31:0] data;
+    acc_raise(1'b0, ADDR_STATUS, '0, s, expected, idle, what);
+    acc_finish(data);
   endtask
 
   // A clamp of one lane accepted ahead of a read of STATUS, which must show it
-  task automatic flag_set_by(int lane, bit upper, string what);
+  task automatic acc_flag_set_by(int lane, bit upper, string what);
     int s;
-    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
-    plan_clamp(s - 6, lane, upper);
-    finish_flag_read(1'b1, 0, what);
+    logic [31:0] data;
+    acc_raise(1'b0, ADDR_STATUS, '0, s, 1, 0, what, lane, upper, 6);
+    acc_finish(data);
+  endtask
+
+  // COEF and the levels, then CTRL.enable with in_valid low around it
+  task automatic acc_setup(setup_t setup);
+    for (int i = 0; i < 5; i++)
+      acc_write(i == 0 ? ADDR_COEF : ADDR_LEVEL0 + 6'(i - 1), i == 0 ? {24'h0, setup.coef} : level_word(setup, i - 1));
+  endtask
+
+  task automatic acc_enable_quiet();
+    bit saved;
+    saved = traffic_on;
+    traffic_on = 0;
+    clk_cycles(2);
+    acc_write(ADDR_CTRL, 1);
+    clk_cycles(2);
+    traffic_on = saved;
   endtask
 
   // Drives rst_n low at the clk edges first to last and high at the edge after
@@ -1521,44 +1615,49 @@ module nebo_mlse_tb;
 
   // STATUS.saturated: what sets it, what does not, and how it clears
   task automatic run_flag();
-    int s, lane;
+    int s;
+    logic [31:0] data;
     logic [125:0] word;
     logic [125:0] words [8];
     logic [17:0] at_top, at_bottom;
     int prev17;
+    int offsets [3] = '{3, 4, 2};
     fast_handshake = 1;
     quiet_amp = QUIET;
-    reg_write(ADDR_COEF, FLAG_COEF);
+    acc_write(ADDR_COEF, FLAG_COEF);
     clk_cycles(4);
 
-    // in_valid high with CTRL.enable 0: no cycle is accepted
-    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    // in_valid high with CTRL.enable 0, 40 cycles or more up to the read: no
+    // cycle is accepted
+    for (int n = edge_count + 2; n <= edge_count + 41; n++) plan_cycle(n, 1'b1, rail_word(n % 2));
+    clk_cycles(30);
+    acc_raise(1'b0, ADDR_STATUS, '0, s, 0, 1, "clamping samples with in_valid high and CTRL.enable 0");
     for (int n = edge_count + 2; n <= s; n++) plan_cycle(n, 1'b1, rail_word(n % 2));
-    finish_flag_read(1'b0, 1, "clamping samples with in_valid high and CTRL.enable 0");
+    acc_finish(data);
 
     // up to the edge that serves the CTRL write, which starts acceptance at the
     // next edge; then in_valid low with clamping samples while enabled
-    reg_raise_timed(1'b1, ADDR_CTRL, 1, s);
+    acc_raise(1'b1, ADDR_CTRL, 1, s);
     for (int n = edge_count + 2; n <= s; n++) plan_cycle(n, 1'b1, rail_word(n % 2));
     for (int n = s + 1; n <= s + 400; n++) plan_cycle(n, 1'b0, rail_word(n % 2));
-    finish_write(ADDR_CTRL, 1);
-    check_serve(s, "the CTRL write");
-    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
-    finish_flag_read(1'b0, 0, "clamping samples up to the enabling edge, and with in_valid low while enabled");
-    for (int n = edge_count + 1; n <= edge_count + 400; n++) begin
+    acc_finish(data);
+    check_serve_at(request_edge, s, "the CTRL write");
+    acc_flag(1'b0, 0, "clamping samples up to the enabling edge, and with in_valid low while enabled");
+    if (edge_count > s + 390) fail("bench: the read came after the scripted cycles");
+    for (int n = edge_count + 1; n <= s + 400; n++) begin
       script_valid.delete(n);
       script_data.delete(n);
     end
     traffic_on = 1;
 
     // whitened samples at the rails, 63 and -64, in every lane, without a clamp
-    words[0] = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       words[1][7*lane +: 7] = (lane % 2 == 0) ? 7'(63) : 7'(0);
       words[3][7*lane +: 7] = (lane % 2 == 1) ? 7'(63) : 7'(0);
       words[5][7*lane +: 7] = (lane % 2 == 0) ? 7'(-64) : 7'(-1);
       words[7][7*lane +: 7] = (lane % 2 == 1) ? 7'(-64) : 7'(-1);
     end
+    words[0] = '0;
     words[2] = '0;
     words[4] = '0;
     words[6] = '0;
@@ -1579,24 +1678,24 @@ module nebo_mlse_tb;
       plan_outcome(s + 1 + i, 0);
     end
     while (edge_count < s + 8) @(negedge clk);
-    flag_expect(1'b0, 0, "whitened samples at 63 and -64 in every lane, none clamped");
+    acc_flag(1'b0, 0, "whitened samples at 63 and -64 in every lane, none clamped");
 
     // set, kept by reads and by writes with bit 1 low, cleared by writes with bit 1 high
-    flag_set_by(9, 1'b1, "a clamp of lane 9");
-    flag_expect(1'b1, 0, "a second read");
-    reg_write(ADDR_STATUS, 32'h0);
-    flag_expect(1'b1, 0, "after a write of 0");
-    reg_write(ADDR_STATUS, 32'hFFFFFFFD);
-    flag_expect(1'b1, 0, "after a write of FFFFFFFD");
-    reg_write(ADDR_STATUS, 32'h2);
-    flag_expect(1'b0, 0, "after a write of 2");
-    flag_set_by(8, 1'b0, "a clamp of lane 8");
-    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
-    flag_expect(1'b0, 0, "after a write of FFFFFFFF");
+    acc_flag_set_by(9, 1'b1, "a clamp of lane 9");
+    acc_flag(1'b1, 0, "a second read");
+    acc_write(ADDR_STATUS, 32'h0);
+    acc_flag(1'b1, 0, "after a write of 0");
+    acc_write(ADDR_STATUS, 32'hFFFFFFFD);
+    acc_flag(1'b1, 0, "after a write of FFFFFFFD");
+    acc_write(ADDR_STATUS, 32'h2);
+    acc_flag(1'b0, 0, "after a write of 2");
+    acc_flag_set_by(8, 1'b0, "a clamp of lane 8");
+    acc_write(ADDR_STATUS, 32'hFFFFFFFF);
+    acc_flag(1'b0, 0, "after a write of FFFFFFFF");
 
     // lane 0 takes x_prev from the last accepted cycle, not from an empty one
     for (int r = 0; r < 2; r++) begin
-      reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+      acc_raise(1'b0, ADDR_STATUS, '0, s, 0, 0, $sformatf("lane 0 at %0d after an empty cycle", r ? -64 : 63));
       word = quiet_word();
       word[7*17 +: 7] = 7'(0);
       plan_cycle(s - 8, 1'b1, word);
@@ -1607,37 +1706,28 @@ module nebo_mlse_tb;
       word[6:0] = r ? 7'(-64) : 7'(63);
       plan_cycle(s - 6, 1'b1, word);
       plan_outcome(s - 6, 0);
-      finish_flag_read(1'b0, 0, $sformatf("lane 0 at %0d after an empty cycle", r ? -64 : 63));
+      acc_finish(data);
     end
 
     // the lag: accepted at edge n, a read served at n+4 shows it and one at n+3 does not
-    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
-    plan_clamp(s - 4, 5, 1'b1);
-    finish_flag_read(1'b1, 0, "a read served four edges after the clamped cycle");
-    check_serve(s, "the read");
-    reg_write(ADDR_STATUS, 32'h2);
-    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
-    plan_clamp(s - 3, 12, 1'b0);
-    finish_flag_read(1'b0, 0, "a read served three edges after the clamped cycle");
-    check_serve(s, "the read");
-    flag_expect(1'b1, 0, "the read after it");
+    for (int lag = 4; lag >= 3; lag--) begin
+      acc_raise(1'b0, ADDR_STATUS, '0, s, lag == 4, 0, $sformatf("a read served %0d edges after the clamped cycle", lag),
+                lag == 4 ? 5 : 12, lag == 4, lag);
+      acc_finish(data);
+      check_serve_at(request_edge, s, "the read");
+      if (lag == 4) acc_write(ADDR_STATUS, 32'h2);
+    end
+    acc_flag(1'b1, 0, "the read after it");
 
-    // a clear on the edge of a set: the set wins; on the edge after it: cleared
-    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
-    plan_clamp(s - 3, 14, 1'b1);
-    finish_write(ADDR_STATUS, 32'h2);
-    check_serve(s, "the clear");
-    flag_expect(1'b1, 0, "a set and a clear on one edge");
-    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
-    plan_clamp(s - 4, 3, 1'b0);
-    finish_write(ADDR_STATUS, 32'h2);
-    check_serve(s, "the clear");
-    flag_expect(1'b0, 0, "a clear on the edge after a set");
-    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
-    plan_clamp(s - 2, 0, 1'b1);
-    finish_write(ADDR_STATUS, 32'h2);
-    check_serve(s, "the clear");
-    flag_expect(1'b1, 0, "a set on the edge after a clear");
+    // a clear on the edge of a set: the set wins; on the edge after it: cleared;
+    // on the edge before it: set
+    foreach (offsets[i]) begin
+      acc_raise(1'b1, ADDR_STATUS, 32'h2, s, -1, -1, "", i == 0 ? 14 : i == 1 ? 3 : 0, i != 1, offsets[i]);
+      acc_finish(data);
+      check_serve_at(request_edge, s, "the clear");
+      acc_flag(offsets[i] != 4, 0, offsets[i] == 3 ? "a set and a clear on one edge" :
+                                   offsets[i] == 4 ? "a clear on the edge after a set" : "a set on the edge after a clear");
+    end
     clk_cycles(20);
   endtask
 
@@ -1647,17 +1737,17 @@ module nebo_mlse_tb;
     int lane;
     fast_handshake = 1;
     quiet_amp = QUIET;
-    reg_write(ADDR_COEF, FLAG_COEF);
-    enable_quiet();
+    acc_write(ADDR_COEF, FLAG_COEF);
+    acc_enable_quiet();
     traffic_on = 1;
     clk_cycles(4);
-    flag_expect(1'b0, 0, "before the lane runs");
+    acc_flag(1'b0, 0, "before the lane runs");
     for (int i = 0; i < 2 * LANES; i++) begin
       lane = (i < LANES) ? i : 2 * LANES - 1 - i;
-      flag_set_by(lane, i % 2 == 0, $sformatf("lane %0d alone clamped at the %s rail", lane, i % 2 == 0 ? "upper" : "lower"));
-      reg_write(ADDR_STATUS, 32'h2);
+      acc_flag_set_by(lane, i % 2 == 0, $sformatf("lane %0d alone clamped at the %s rail", lane, i % 2 == 0 ? "upper" : "lower"));
+      acc_write(ADDR_STATUS, 32'h2);
     end
-    flag_expect(1'b0, 0, "after the lane runs");
+    acc_flag(1'b0, 0, "after the lane runs");
     clk_cycles(20);
   endtask
 
@@ -1665,44 +1755,46 @@ module nebo_mlse_tb;
   // cycle after it
   task automatic run_flag_resets();
     int s;
+    logic [31:0] data;
     fast_handshake = 1;
     quiet_amp = QUIET;
-    reg_write(ADDR_COEF, FLAG_COEF);
-    enable_quiet();
+    acc_write(ADDR_COEF, FLAG_COEF);
+    acc_enable_quiet();
     traffic_on = 1;
     clk_cycles(20);
-    flag_set_by(4, 1'b1, "a clamp of lane 4");
+    acc_flag_set_by(4, 1'b1, "a clamp of lane 4");
 
     // register-port reset: the flag stays, and a read sampled at the first
-    // reg_clk edge after the reset returns it
-    // pin low at edges A to A+2, reset edges A+2 to A+4: raised after the last
-    // of them, sampled at A+5
+    // reg_clk edge after the reset returns it. Pin low at edges A to A+2, reset
+    // edges A+2 to A+4: raised after the last of them, sampled at A+5.
     fork
       reg_reset(3);
       begin
         repeat (6) @(negedge reg_clk);
-        reg_raise_now(1'b0, ADDR_STATUS, '0);
+        acc_raise(1'b0, ADDR_STATUS, '0, s, 1, 0, "a read in the first reg_clk cycle after a register-port reset");
       end
     join
-    finish_flag_read(1'b1, 0, "a read in the first reg_clk cycle after a register-port reset");
-    reg_write(ADDR_STATUS, 32'h2);
-    flag_expect(1'b0, 0, "a clear after a register-port reset");
-    flag_set_by(11, 1'b0, "a clamp of lane 11");
+    acc_finish(data);
+    acc_write(ADDR_STATUS, 32'h2);
+    acc_flag(1'b0, 0, "a clear after a register-port reset");
+    acc_flag_set_by(11, 1'b0, "a clamp of lane 11");
 
     // core reset in traffic: the flag clears; a read whose third edge is the
     // last reset edge is served at the first edge after it
-    reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+    acc_raise(1'b0, ADDR_STATUS, '0, s, 0, -1, "a read served at the first edge after a core reset");
     pin_reset_edges(s - 4, s - 2);
-    finish_flag_read(1'b0, -1, "a read served at the first edge after a core reset");
-    check_serve(s, "the read");
+    acc_finish(data);
+    check_serve_at(request_edge, s, "the read");
     check_pin_low(s - 4, s - 2);
-    reg_expect(ADDR_COEF, 0, "COEF after the core reset");
+    acc_raise(1'b0, ADDR_COEF, '0, s);
+    acc_finish(data);
+    if (data != 0) fail($sformatf("COEF reads %h after the core reset", data));
 
     // the flag works after it
-    reg_write(ADDR_COEF, FLAG_COEF);
-    reg_write(ADDR_CTRL, 1);
+    acc_write(ADDR_COEF, FLAG_COEF);
+    acc_write(ADDR_CTRL, 1);
     clk_cycles(4);
-    flag_set_by(17, 1'b1, "a clamp of lane 17 after the core reset");
+    acc_flag_set_by(17, 1'b1, "a clamp of lane 17 after the core reset");
     clk_cycles(20);
   endtask
 
@@ -1712,6 +1804,7 @@ module nebo_mlse_tb;
   task automatic run_r17();
     int s, a, b, lane, index;
     bit upper;
+    logic [31:0] data;
     fast_handshake = 1;
     quiet_amp = QUIET;
     index = 0;
@@ -1723,22 +1816,20 @@ module nebo_mlse_tb;
           // the cycles that the last reset dropped have drained
           while (!model_idle(edge_count + 1)) @(negedge clk);
           traffic_on = 0;
-          reg_write(ADDR_COEF, FLAG_COEF);
-          reg_write(ADDR_CTRL, 1);
+          acc_write(ADDR_COEF, FLAG_COEF);
+          acc_write(ADDR_CTRL, 1);
           traffic_on = 1;
           clk_cycles(4);
           // the same clamp sets the flag when no reset follows
-          flag_set_by(lane, upper, $sformatf("control clamp of lane %0d", lane));
-          reg_raise_timed(1'b0, ADDR_STATUS, '0, s);
+          acc_flag_set_by(lane, upper, $sformatf("control clamp of lane %0d", lane));
+          acc_raise(1'b0, ADDR_STATUS, '0, s, 0, -1, $sformatf("clamp at A+%0d, reset of %0d edges, read at edge B+%0d",
+                                                              offset, length, third ? 4 : 2));
           b = third ? s - 4 : s - 2;
           a = b - length;
-          plan_clamp(a + offset, lane, upper);
-          fork
-            pin_reset_edges(a, b - 1);
-            finish_flag_read(1'b0, -1, $sformatf("clamp at A+%0d, reset of %0d edges, read at edge B+%0d",
-                                                 offset, length, third ? 4 : 2));
-          join
-          check_serve(s, "the read");
+          plan_clamp_at(a + offset, lane, upper);
+          pin_reset_edges(a, b - 1);
+          acc_finish(data);
+          check_serve_at(request_edge, s, "the read");
           check_pin_low(a, b - 1);
           index++;
         end
@@ -1748,84 +1839,83 @@ module nebo_mlse_tb;
   endtask
 
   // A write of 1 to STATUS cut off by a register-port reset is served again
-  // after it, and clears the flag with a clamp that came in between
+  // after it, and clears the flag with a clamp that came in between:
+  //   0: served by the core, reg_ack cut off: rst_n low from the edge before the
+  //      one that samples it, reset edges the two after that one
+  //   1: acknowledged with reg_req still high, then a reset of two low edges
+  //   2: raised during the reset, so sampled only after it, with a clamp while it waits
   task automatic run_r20();
-    int s, first, last, edge_a, cut;
+    int s, first, last, edge_a, cut, lanes [3] = '{7, 2, 13};
     logic [31:0] data;
     fast_handshake = 1;
     quiet_amp = QUIET;
-    reg_write(ADDR_COEF, FLAG_COEF);
-    enable_quiet();
+    acc_write(ADDR_COEF, FLAG_COEF);
+    acc_enable_quiet();
     traffic_on = 1;
     clk_cycles(20);
-
-    // served by the core, then cut off before reg_ack: rst_n low at the edge
-    // before the one that samples it
-    flag_set_by(6, 1'b1, "a clamp of lane 6");
-    @(negedge reg_clk);
-    reg_rst_n = 1'b0;
-    edge_a = reg_edge_count + 1;
-    reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
-    cut = request_edge;
-    note_clear(request_edge, request_edge);
-    plan_clamp(s + 2, 7, 1'b0);
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    // reset edges A+2 and A+3; the held request is sampled once the cut-off
-    // acknowledge is back low, at most four edges after the first edge after it
-    first = edge_a + 4;
-    request_edge = first;
-    reg_wait_ack(7, data);
-    if (data != 0) fail($sformatf("held write acknowledged with data %h", data));
-    last = reg_edge_count - 2 < first + 4 ? reg_edge_count - 2 : first + 4;
-    if (last < first) last = first;
-    note_clear(first, last);
-    reg_drop();
-    reg_wait_release(3);
-    check_serve_at(cut, s, "the cut-off write");
-    flag_expect(1'b0, 0, "after a write of 2 served, cut off before reg_ack, and served again");
-
-    // acknowledged, the request still high: cut off, and served again
-    flag_set_by(15, 1'b0, "a clamp of lane 15");
-    reg_raise(1'b1, ADDR_STATUS, 32'h2);
-    reg_wait_ack(3, data);
-    note_clear(request_edge, request_edge);
-    plan_clamp(edge_count + 4, 2, 1'b1);
-    reg_reset(2);
-    // pin low at two edges, reset edges at the next two; the first edge after
-    // them is three after the last edge seen
-    first = reg_edge_count + 3;
-    repeat (2) @(negedge reg_clk);
-    if (reg_ack) fail("reg_ack high after the register reset edges");
-    request_edge = first;
-    reg_wait_ack(7, data);
-    if (data != 0) fail($sformatf("held write acknowledged with data %h", data));
-    last = reg_edge_count - 2 < first + 4 ? reg_edge_count - 2 : first + 4;
-    if (last < first) last = first;
-    note_clear(first, last);
-    reg_drop();
-    reg_wait_release(3);
-    flag_expect(1'b0, 0, "after an acknowledged write of 2, cut off with reg_req high, and served again");
-
-    // raised while the port is in reset, so sampled only after it, with a clamp
-    // while it waits
-    @(negedge reg_clk);
-    reg_rst_n = 1'b0;
-    edge_a = reg_edge_count + 1;
-    repeat (2) @(negedge reg_clk);
-    reg_raise_now(1'b1, ADDR_STATUS, 32'h2);
-    plan_clamp(edge_count + 4, 13, 1'b1);
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    // reset edges A+2 to A+4, no handshake stood: sampled at A+5
-    request_edge = edge_a + 5;
-    finish_write(ADDR_STATUS, 32'h2);
-    if (reg_edge_clk[request_edge] <= planned_clamp_edge[planned_clamp_edge.size() - 1])
-      fail("bench: the clamp came after the held write was sampled");
-    flag_expect(1'b0, 0, "after a write of 2 held over a register-port reset");
-
+    for (int v = 0; v < 3; v++) begin
+      if (v < 2) acc_flag_set_by(v ? 15 : 6, v == 0, "a clamp before the write");
+      @(negedge reg_clk);
+      case (v)
+        0: begin
+          reg_rst_n = 1'b0;
+          edge_a = reg_edge_count + 1;
+          @(negedge reg_clk);
+          reg_raise_timed(1'b1, ADDR_STATUS, 32'h2, s);
+          cut = request_edge;
+          note_clear(cut, cut);
+          plan_clamp_at(s + 2, lanes[v], 1'b0);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          // reset edges A+2, A+3: the first edge after them is A+4
+          first = edge_a + 4;
+        end
+        1: begin
+          reg_raise_now(1'b1, ADDR_STATUS, 32'h2);
+          reg_wait_ack(3, data);
+          note_clear(request_edge, request_edge);
+          plan_clamp_at(edge_count + 4, lanes[v], 1'b1);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b0;
+          edge_a = reg_edge_count + 1;
+          repeat (2) @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          // reset edges A+2, A+3
+          first = edge_a + 4;
+          repeat (2) @(negedge reg_clk);
+          if (reg_ack) fail("reg_ack high after the register reset edges");
+        end
+        default: begin
+          reg_rst_n = 1'b0;
+          edge_a = reg_edge_count + 1;
+          repeat (2) @(negedge reg_clk);
+          reg_raise_now(1'b1, ADDR_STATUS, 32'h2);
+          plan_clamp_at(edge_count + 4, lanes[v], 1'b1);
+          @(negedge reg_clk);
+          reg_rst_n = 1'b1;
+          // reset edges A+2 to A+4; no handshake stood, so sampled at A+5
+          first = edge_a + 5;
+        end
+      endcase
+      // The held request is sampled once the cut-off acknowledge is back low,
+      // at most four edges after the first edge after the reset
+      request_edge = first;
+      reg_wait_ack(v < 2 ? 7 : 3, data);
+      if (data != 0) fail($sformatf("held write acknowledged with data %h", data));
+      last = v == 2 ? first : reg_edge_count - 2 < first + 4 ? reg_edge_count - 2 : first + 4;
+      if (last < first) last = first;
+      note_clear(first, last);
+      if (reg_edge_clk[first] <= planned_clamp_edge[planned_clamp_edge.size() - 1])
+        fail("bench: the clamp came after the held write may have been sampled");
+      reg_drop();
+      reg_wait_release(3);
+      if (v == 0) check_serve_at(cut, s, "the cut-off write");
+      acc_flag(1'b0, 0, v == 0 ? "after a write of 2 served, cut off before reg_ack, and served again" :
+                        v == 1 ? "after an acknowledged write of 2, cut off with reg_req high, and served again" :
+                                 "after a write of 2 held over a register-port reset");
+    end
     // the flag works after all of it
-    flag_set_by(10, 1'b1, "a clamp of lane 10");
+    acc_flag_set_by(10, 1'b1, "a clamp of lane 10");
     clk_cycles(20);
   endtask
 
@@ -1838,12 +1928,13 @@ module nebo_mlse_tb;
     setup_t setup;
     int phases [6] = '{3, 4, 5, 5, 4, 3};
     int target, now, window;
+    fast_handshake = 1;
     symbol_step = 12;
     post_q6 = 32;
     noise_span = 120;
     setup = channel_setup(12, 32, 0);
-    reg_setup(setup);
-    enable_quiet();
+    acc_setup(setup);
+    acc_enable_quiet();
     traffic_on = 1;
     clk_cycles(latency + 100);
     foreach (phases[i]) begin
@@ -1851,8 +1942,8 @@ module nebo_mlse_tb;
       traffic_on = 0;
       gap_plan.delete();
       clk_cycles(8);
-      reg_setup(setup);
-      reg_write(ADDR_CTRL, 1);
+      acc_setup(setup);
+      acc_write(ADDR_CTRL, 1);
       now = epoch.cycles();
       target = now + 4;
       while (target % 16 != phases[i]) target++;
