@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements before design work, by
-working concrete cases through it, and once more before release 1.1. The table keeps each fault that was shown, the
+working concrete cases through it, and again before releases 1.1, 1.2 and
+1.3. The table keeps each fault that was shown, the
 fix that the plan now carries, and the run or test that covers it. Bench runs are
 named by their plusargs (``test=...``) in ``tb/nebo_mlse_tb.sv``.
 
@@ -232,3 +233,94 @@ runs are named in ``runs/runs.csv`` and described in ``runs/release_1_2.rst``.
        1.93% on ``VDD`` and 2.07% on ``VSS``, and both levels gave SIGNOFF
        PASS. The spares add leakage only.
      - The top's ``ir`` check in release 1.2's whole sign-off (``top-31``)
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3 (:doc:`plan`, section Saturation flag, and
+:doc:`interface`, section Saturation flag) was reviewed against the
+requirements with release 1.2's routed top for facts. The runs are named in
+``runs/runs.csv`` and described in ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - A clamp from before a short core reset would set the flag after it.
+       Cleared through the sticky flop's data input and qualified by the
+       filter's valid, which has no reset, the flag takes a clamp of lane
+       17 in the cycle sampled at the reset's only low edge ``A``: the reset
+       edge ``A+2`` clears the flag, and at ``A+3`` the stale pair flag and
+       the filter's valid set it again, so a read at ``A+4`` returns 1 with
+       nothing accepted since the reset. The cycle sampled at ``A+1`` does
+       the same under a two-edge reset.
+     - serious
+     - The set is qualified by stage 2 of the accepted flags, which lines up
+       with the pair flags and which the core reset clears at every reset
+       edge (the fix of R4). The specification states that no cycle accepted
+       before or at the last reset edge sets the flag.
+     - Bench: ``test=enable,r17`` puts a clamp in the cycle sampled at the
+       reset's first low edge and at the edge after it, under resets of one
+       and two edges, and reads ``STATUS`` at the first and third edges after
+       the reset, at RTL and on the routed top
+   * - R18
+     - Three group flops for 18 lanes need three gate levels after each
+       lane's in-range net, against one (the output multiplexer) on the
+       filter's worst path (+77.3 ps). Two more levels cost 43 to 77 ps at
+       SS and the load 7 to 14 ps, and a route of up to 170 um from the OR
+       about 164 ps.
+     - serious
+     - The routed top has no single in-range net per lane but two clamp
+       selects. Each lane pair gets a flag of its own, formed in three
+       levels (NAND2, NOR2 and INV, NOR2) by the cells of the pair's own
+       strip group, with its flop in the same group. The OR runs in the
+       next cycle. Each select gains one gate input and a wire inside the
+       group. A trial with four lanes to a flag (two levels, one wire of
+       about 20 um) gave +17.3 ps and was dropped.
+     - The top's setup at SS on the pair flops and on the filter's output
+       registers in the release run, in ``runs/release_1_3.rst``
+   * - R19
+     - The flag's flops would stay off every chain: the spare rule ties
+       their scan enable and input, and the scan check names spare flops
+       by pattern, so it would still pass with ten functional registers
+       unscanned, against full scan.
+     - medium
+     - Every flop of the change joins a top chain in the same change, just
+       ahead of the register whose clock leaf it takes, with its scan enable
+       from that register's ``scan_en`` net. The scan check reads the used
+       spare flops from ``eco/release_1_3/chained_spares.txt``, fails if one
+       of them is off the chains or if any other spare flop is on one.
+     - ``make scan-top`` on the changed top: chain lengths in
+       ``runs/release_1_3.rst`` and a shift through every chain
+   * - R20
+     - A clear cut off by a register-port reset is served again: the master
+       still holds the request, which the port serves as new about 95 core
+       cycles later, and it clears a clamp that arrived in between.
+     - minor
+     - The interface states it (section Resets, register-port reset): the
+       held write is a new request, and a clamp between the two clears is
+       lost. Reading ``STATUS`` first cannot save that clamp, since the
+       write is served again before any read, so firmware that resets the
+       port during a clear checks the equalizer's scale again instead.
+     - Bench: ``test=reg_reset,r20``, a write of 1 cut off in three phases of
+       its handshake, each with a clamp before it is served again, and
+       ``STATUS`` read as 0 after it
+   * - R21
+     - The plan's spare figures were wrong: 88 two-input gates on the strip
+       (it holds 55 NAND2, NOR2 and XOR2, or 77 with AOI22 and OAI22 used as
+       two-input cells), and about 25 cells for a change that needs about
+       33, with the register side's 12 to 13 cells filling the port's two
+       groups exactly.
+     - minor
+     - The plan gives the change by cell type against the spares in reach,
+       and the register side takes the nearest free cells of the strip's
+       groups too, AOI22 and OAI22 among them.
+     - The sizing table in :doc:`plan` (section Saturation flag) and the
+       used spares by type and place from ``make check-spares`` on the
+       changed top, in ``runs/release_1_3.rst``

@@ -213,11 +213,13 @@ Saturation flag
 the filter clamped a lane, and software clears it by writing 1 to bit 1 of
 ``STATUS``. A set flag means that the equalizer's output scale breaks the
 interface's limit on the outer level, so the chip's firmware should read it
-after each change of the equalizer's scale and clear it once read. After a
-register-port reset the firmware reads ``STATUS`` before it clears the flag,
-because a clear that the reset cut off is served again (*Nebo-MLSE
-interface*, section Resets). The flag adds no port and no timing path at the
-block's edge.
+after each change of the equalizer's scale and clear it once read. A clear
+that a register-port reset cuts off is served again once the reset ends,
+if the master still holds it, and a clamp between the two clears is lost
+(*Nebo-MLSE interface*, section Resets). Firmware that resets the register
+port during a clear therefore checks the equalizer's scale again instead of
+relying on the flag for that time. The flag adds no port and no timing path
+at the block's edge.
 
 Metal-only changes
 ------------------

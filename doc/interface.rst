@@ -110,10 +110,10 @@ set flag means that the equalizer's scale breaks the limit above.
   or at the last reset edge never sets it, however short the reset.
 - A register-port reset leaves the flag as it is.
 
-The core serves a request at the third edge of ``clk`` after the ``reg_clk``
-edge that sampled it, the first two carrying it through the synchronizer, or at
-the first edge after a core reset if that third edge is a reset edge. ``clk``
-and ``reg_clk`` never rise together.
+The core serves a request at the first edge of ``clk`` that is not a core
+reset edge, from the third edge after the ``reg_clk`` edge that sampled it on.
+The first two edges carry it through the synchronizer. ``clk`` and
+``reg_clk`` never rise together.
 
 Handshake
 ---------
@@ -203,11 +203,12 @@ Register-port reset (``reg_rst_n``):
   has come back low. That is the first edge after the reset when no handshake
   stood, and at most four edges after it when ``reg_ack`` was high.
 - ``STATUS.saturated`` is kept. A write of 1 to ``STATUS`` that the reset cut off
-  is served after the reset if the master still holds it, whether or not the
-  core served it before, so it clears the flag together with any clamp that
-  arrived in between.
-  Software reads ``STATUS`` after a register-port reset and before it clears the
-  flag.
+  and that the master still holds is a new request, as above, so it clears
+  the flag again after the reset, even when the core served it before the
+  reset. A clamp accepted between the two clears is then lost. Software
+  that has a register-port reset cut off a clear of the flag therefore takes
+  the flag as unknown for that time, and checks the equalizer's scale again
+  rather than rely on it.
 
 Accesses in the first cycle after a reset are served normally. After a core reset
 a read returns the reset values. The ``in_valid`` cycle sampled at ``B+2`` is not
