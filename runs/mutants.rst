@@ -731,3 +731,37 @@ changes. In shift mode survivor 14's gate follows its enable alone, and no
 register file is on a chain. Only the clock-pin power of one register file
 changes, as for survivor 16. The bench is locked for this release and was
 not changed for them.
+
+Release 1.3
+-----------
+
+The mutant checks drew again from release 1.3's RTL with the new bench. On
+the top (``build/signoff/early_bench_top``, the same draw as the clean
+run's), 29 of 30 mutants were caught (5 others proved equivalent) and 18 of
+20 in control logic (2 proved equivalent), over both bars. None of the draw
+fell in the saturation flag's logic. The survivors are:
+
+.. code-block:: text
+
+   note: survivor 14 (all): rtl/lib/mlse_clock_gate.sv:12: g_tile[0].u_tile.g_engine[0].u_engine.u_memory.u_bank0_high.u_read_gate.test_enable inverted at pin SE of g_tile[5].u_tile.g_engine[2].u_engine.u_memory.u_bank0_high.u_write_gate.g_icg.u_icg
+   note: survivor 98 (control): rtl/tile/mlse_tile.sv:88: bit 1 of 'frame_cycle + 1'b1' inverted in 'frame_cycle <= '0;', in the logic of g_tile[2].u_tile.frame_cycle
+   note: survivor 100 (control): rtl/tile/mlse_engine_control.sv:41: g_tile[5].u_tile.g_engine[0].u_engine.u_checks.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of g_tile[5].u_tile.g_engine[2].u_engine.u_control.burst_delay
+
+Survivors 98 and 100 are release 1.0's, proved above. Survivor 14 holds a
+register file's write gate open outside shift, which changes no port, only
+the clock pin's power (release 1.2, above). The bench may not reach inside
+the design, so no bench run can see it. ``make test-regfile-clocks`` runs
+the bench with a check bound to the register file's model that each clock
+rises only with its port's enable, and it fails on copies of the RTL with
+the x4 gates held open (survivor 9's kind) or with their test enable
+inverted (survivor 14's kind), and passes on the design
+(``runs/release_1_3.rst``, section Bench). Survivor 13 of release 1.1's
+second draw is caught by ``test=warmup,survivor13``, which fails on its
+patch at 4 of its 6 resets.
+
+On the tile (``build/signoff/early_bench_tile``), 28 of 30 were caught (2
+proved equivalent) and 18 of 20 in control logic. The survivors are 8, 102
+and 107 of release 1.0, proved above, and 9, a register file's read gate
+enable held at 1. Survivor 9 changes no port and no stored word, only the
+clock pin's power, and ``make test-regfile-clocks`` fails on a copy with
+the x4 gates' enables held at 1, as for survivor 14.

@@ -60,3 +60,9 @@ tile-27,mlse_tile,10871ce,release run passed on the build of tile-26,71.9,0.0,3.
 top-33,nebo_mlse,4987731,release 1.0's top rebuilt from 4987731 and timed at SS in the flow for the coefficient path,56.1,0.0,not timed,0,not checked,not measured,release_1_2.rst
 top-34,nebo_mlse,3379e27,release 1.1's top rebuilt from 3379e27 and timed at SS in the flow for the coefficient path,17.2,0.0,not timed,0,not checked,not measured,release_1_2.rst
 top-32,nebo_mlse,10871ce,release run passed on the build of top-31,76.6,0.0,4.0,0,0,92342,release_1_2.rst
+top-35,nebo_mlse,be7ad59,trial metal-only change with four lanes a flag pair on release 1.2's top and flow timing at SS and FF,17.3,0.0,4.4,0,0,92342,release_1_3.rst
+top-36,nebo_mlse,be7ad59,trial as top-35 with a BUFx4 on each flag's 20 um wire and flow timing at SS and FF,15.2,0.0,4.2,0,0,92342,release_1_3.rst
+top-37,nebo_mlse,be7ad59,metal-only change with one flag a lane pair in its own strip group and flow timing at SS and FF,51.1,0.0,4.2,0,0,92342,release_1_3.rst
+top-38,nebo_mlse,bd39e0e,sign-off of the changed top: frozen against release 1.2 equiv rtl structure layout and timing checks passed,63.0,0.0,4.1,0,not checked,92342,release_1_3.rst
+top-39,nebo_mlse,bd39e0e,whole sign-off of the changed top without drc lvs mutants and gatesim: 26 passed and figures recorded,63.0,0.0,4.1,0,not checked,92342,release_1_3.rst
+top-40,nebo_mlse,e52bd04,drc of the changed top under --seed 2 passed on 221 windows,not timed,not timed,not timed,0,0,92342,release_1_3.rst
