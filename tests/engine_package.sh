@@ -5,8 +5,9 @@ engines=$1
 work=$2
 pattern='localparam int ENGINES *= *[0-9]+;'
 
-grep -Eq "$pattern" rtl/mlse_pkg.sv || { echo "rtl/mlse_pkg.sv has no ENGINES constant"; exit 1; }
-sed -E "s/$pattern/localparam int ENGINES = $engines;/" rtl/mlse_pkg.sv > "$work/mlse_pkg.sv"
+package=$(grep -m 1 -E '(^|/)mlse_pkg\.sv$' "$work/files.f") || { echo "$work/files.f lists no mlse_pkg.sv"; exit 1; }
+grep -Eq "$pattern" "$package" || { echo "$package has no ENGINES constant"; exit 1; }
+sed -E "s/$pattern/localparam int ENGINES = $engines;/" "$package" > "$work/mlse_pkg.sv"
 grep -q "localparam int ENGINES = $engines;" "$work/mlse_pkg.sv" || { echo "ENGINES = $engines not written"; exit 1; }
-grep -qx "rtl/mlse_pkg.sv" "$work/files.f" || { echo "$work/files.f does not list rtl/mlse_pkg.sv"; exit 1; }
-sed -i "s|^rtl/mlse_pkg.sv$|$work/mlse_pkg.sv|" "$work/files.f"
+sed -i "s|^$package\$|$work/mlse_pkg.sv|" "$work/files.f"
+grep -qx "$work/mlse_pkg.sv" "$work/files.f" || { echo "$work/files.f does not point at the copy"; exit 1; }

@@ -1,13 +1,13 @@
 # PROJECT TESTS
 # Own tests beside the sign-off bench. SIMULATE comes from tools/tools.mk.
 
-test-e5:
+test-e5: rtl-1.3
 	tests/run_e5.sh
 
-test-e3:
+test-e3: rtl-1.3
 	tests/run_e3.sh
 
-test-xprop:
+test-xprop: rtl-1.3
 	SIMULATE="$(SIMULATE)" tests/run_xprop.sh
 
 # The register files' clocks rise only with their port's enable. The check
