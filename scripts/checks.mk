@@ -39,10 +39,14 @@ flat_view = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(FLAT_DIR) 
 flat_pair = { $(call flat_view,abstract,$(1),$(2),$(3),$(4)) && $(call flat_view,flat,$(1),$(2),$(3),$(4)); } \
 	|| { echo "$(1) $(2)" >> $(FLAT_DIR)/failed; tail -n 3 $(FLAT_DIR)/*_$(1)_$(2).log; }
 
-flat-timing: $(call stage_stamp,$(FLAT_STAGE),TILE) $(call stage_stamp,$(FLAT_STAGE),TOP) $(TILE_VIEW_STAMP)
+# A routed top is release 1.3's, the base after its metal-only change.
+FLAT_TOP_DB = $(if $(filter 3_place,$(FLAT_STAGE)),$(TOP_RESULTS)/3_place.odb,$(TOP_METAL_RESULTS)/6_final.odb)
+
+flat-timing: $(call stage_stamp,$(FLAT_STAGE),TILE) $(call stage_stamp,$(FLAT_STAGE),TOP) $(TILE_VIEW_STAMP) \
+		$(if $(filter 3_place,$(FLAT_STAGE)),,$(TOP_METAL_STAMP))
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	$(call flat_level,$(TILE_RESULTS)/$(FLAT_STAGE).odb,mlse_tile)
-	$(call flat_level,$(TOP_RESULTS)/$(FLAT_STAGE).odb,nebo_mlse,$(TILE_VIEWS)/mlse_tile_slow.lib)
+	$(call flat_level,$(FLAT_TOP_DB),nebo_mlse,$(TILE_VIEWS)/mlse_tile_slow.lib)
 	$(call flat_pair,func,ss,SS,slow)
 	$(call flat_pair,func,ff,FF,fast)
 	$(call flat_pair,shift,ss,SS,slow)
@@ -64,12 +68,12 @@ IR_MACRO_MW ?=
 IR_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEF) $(TILE_VIEWS)/mlse_tile.lef
 
-ir-spread: $(TOP_FINAL_STAMP)
+ir-spread: $(TOP_METAL_STAMP)
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(PYTHON) scripts/power_sources.py signoff/nebo_mlse.toml > $(IR_DIR)/sources.tcl
 	IR_MACRO_MW=$(IR_MACRO_MW) $(PYTHON) scripts/ir_inputs.py build/signoff/mlse_tile/report.json \
 		signoff/nebo_mlse.limits.toml signoff/mlse_tile.limits.toml > $(IR_DIR)/inputs.sh
-	. $(IR_DIR)/inputs.sh && LEF_FILES="$(IR_LEFS)" DEF_FILE=$(TOP_DIR)/final/nebo_mlse.def \
+	. $(IR_DIR)/inputs.sh && LEF_FILES="$(IR_LEFS)" DEF_FILE=$(TOP_METAL)/nebo_mlse.def \
 		POWER_TSV=build/signoff/nebo_mlse/power/instances.tsv SOURCES_TCL=$(IR_DIR)/sources.tcl \
 		OUT_DIR=$(abspath $(IR_DIR)) IR_SINKS=$(IR_SINKS) $(GRID_RUN) scripts/ir_spread.tcl > $(IR_DIR)/run.log 2>&1 \
 		; status=$$? ; grep "^IR SPREAD" $(IR_DIR)/run.log ; test $$status -eq 0 && test $$(grep -c "^IR SPREAD PASS" $(IR_DIR)/run.log) -eq 2
@@ -99,7 +103,7 @@ regfile-clocks: $(TILE_FINAL_STAMP)
 CLOCK_DIR  := build/clock_insertion
 clock_rule := =======================================================  ================  ================
 
-clock_insertion = CLOCK_CORNER=$(1) FLAT_DIR=$(FLAT_DIR) KIT_DIR=$(KIT_DIR) TOP_DB=$(TOP_RESULTS)/$(FLAT_STAGE).odb \
+clock_insertion = CLOCK_CORNER=$(1) FLAT_DIR=$(FLAT_DIR) KIT_DIR=$(KIT_DIR) TOP_DB=$(FLAT_TOP_DB) \
 	CORNER_LIBS="$(call corner_libs,$(1)) $(MACRO_LIB)" TOP_SDC=$(TOP_SDC) \
 	$(PNR_RUN) scripts/clock_insertion.tcl > $(CLOCK_DIR)/$(1).log 2>&1 \
 	|| { grep "^INSERTION FAIL" $(CLOCK_DIR)/$(1).log || tail -n 20 $(CLOCK_DIR)/$(1).log; exit 1; }
