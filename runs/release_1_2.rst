@@ -304,8 +304,8 @@ The tile's release run (``tile-27``) left survivors 8, 9, 100, 102 and 107
 by the block's own bench alone. The top's release run (``top-32``) drew the
 same mutants as its whole run, with survivors 14, 98 and 100, passed its
 ``drc`` on the same 221 windows in 3,393 s, and its ``record`` check. The
-reports are ``runs/signoff_mlse_tile.txt``, ``runs/signoff_nebo_mlse.txt``,
-``runs/release_mlse_tile.txt`` and ``runs/release_nebo_mlse.txt``.
+reports are ``runs/signoff_mlse_tile_1_2.txt``, ``runs/signoff_nebo_mlse_1_2.txt``,
+``runs/release_mlse_tile_1_2.txt`` and ``runs/release_nebo_mlse_1_2.txt``.
 
 Continuous integration
 ----------------------

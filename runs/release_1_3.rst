@@ -259,3 +259,86 @@ acceptance at the next edge" counts. The new runs do not judge ``idle``
 around a reset, read the last as the edge after the one that serves the
 write to ``CTRL``, with which the design agrees, and saw held requests
 sampled one and two edges after the first edge after the reset.
+
+The clean run
+-------------
+
+``make signoff`` ran on a clean clone of ``a804ee9`` (``tile-28``,
+``top-41``). It rebuilt release 1.2's base from ``rtl/`` and the layout
+scripts: the tile's and the top's routed DEFs are bit for bit those of
+release 1.2's build (SHA-256 equal), and the changed top's DEF equals the
+main build's. While the top's sign-off ran, two faults of the project's
+own checks came up, and the clone was fast-forwarded to their fixes before
+``make signoff`` reached its own checks, so those ran with the fixes and the
+sign-off with ``a804ee9``'s inputs:
+
+- CI's dry run on ``7a82d21`` (21 of 23 steps passed in 51 minutes) failed
+  the engine-count tests (``test-e3``, ``test-e5``), which looked for the
+  package at ``rtl/mlse_pkg.sv``, a path that release 1.3's file list no
+  longer names (fixed in ``4276c6d``).
+- Flat timing, the clock-insertion table and the spread drop still read the
+  base's top rather than the changed one (fixed in ``eebbea8``). Flat timing
+  of the changed top passed at both corners in both modes, with the pair
+  flags at +51.1 ps at SS in the flat view and the worst hold at FF 3.6 ps
+  inside tile 1.
+
+Both fixes change scripts of the own checks and no input of the layouts or
+of the sign-off.
+
+The run took 134 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nebo_mlse: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   SPARES PASS: 24 groups and 8 revision bits in build/nebo_mlse/metal_eco/nebo_mlse.def
+   SCAN SHIFT PASS: 17 chains of nebo_mlse
+   REGFILE CLOCKS PASS: the design passes and every open gate is reported
+   IR SPREAD PASS VDD: 0.924% (6.5 mV) at FILLER_95_217 M1 (11.7720, 25.6500), limit 2.2%
+   IR SPREAD PASS VSS: 1.234% (8.6 mV) at FILLER_471_214 M1 (11.6100, 127.4400), limit 2.2%
+   SIGNED OFF: both levels passed, and every own check
+
+The top's whole run counts ``frozen`` among its 30 passed checks, against
+release 1.2's routed top of the same build. Its record check compared every
+figure with ``runs/signoff.csv`` and passed (18 of 18). The reports are
+``runs/signoff_mlse_tile.txt`` and ``runs/signoff_nebo_mlse.txt``, and
+release 1.2's are kept as ``runs/*_1_2.txt``.
+
+Before and after
+----------------
+
+===================================  ================  ================
+Top figure                           Release 1.2       Release 1.3
+===================================  ================  ================
+Setup at SS, worst                   +76.6 ps          +63.0 ps (pair flags)
+Setup at SS, rest of the top         +76.6 ps          +76.4 ps
+Hold at FF                           +4.0 ps           +4.1 ps
+Power at the workload                400.5 mW          400.6 mW
+Drop, ``VDD`` / ``VSS``              1.92% / 2.05%     1.92% / 2.05%
+Wire length                          63,213 um         64,896 um
+Timed endpoints                      12,330            12,370
+Cells synthesized (reference)        6,250             6,440
+Scan flops of the top                1,637             1,647
+Spare flops off the chains           24                14
+Latency, throughput                  140, 18           140, 18
+===================================  ================  ================
+
+Every other figure of release 1.2 is held: slew and capacitance, both
+outlines, the tile's figures (it is unchanged), DRC and LVS.
+
+Open or unchecked
+-----------------
+
+- The router draws every touched net anew, so the change rewrote M6 and M7
+  for three nets of the base, though its own wiring needs M1 to M5. Holding
+  those nets' old wiring would need their shapes spliced back into the
+  routed DEF, which we did not do.
+- DRC ran on the windows that the check draws: 221 of the top's 1,104 in
+  the whole run and 221 others under ``--seed 2``. The rest were not
+  checked.
+- The bench may not reach inside the design, so survivors 9 and 14 stay
+  survivors of the sign-off's mutant check, and ``make test-regfile-clocks``
+  catches their kind outside it.
+- The register side's gates were taken where they lay nearest, so some of
+  them are AOI22 and OAI22 cells in place of NOR2 and NAND2, which are
+  slower. Its paths keep over 300 ps at SS.

@@ -66,3 +66,6 @@ top-37,nebo_mlse,be7ad59,metal-only change with one flag a lane pair in its own 
 top-38,nebo_mlse,bd39e0e,sign-off of the changed top: frozen against release 1.2 equiv rtl structure layout and timing checks passed,63.0,0.0,4.1,0,not checked,92342,release_1_3.rst
 top-39,nebo_mlse,bd39e0e,whole sign-off of the changed top without drc lvs mutants and gatesim: 26 passed and figures recorded,63.0,0.0,4.1,0,not checked,92342,release_1_3.rst
 top-40,nebo_mlse,e52bd04,drc of the changed top under --seed 2 passed on 221 windows,not timed,not timed,not timed,0,0,92342,release_1_3.rst
+tile-28,mlse_tile,a804ee9,whole sign-off passed in make signoff from a clean checkout of a804ee9 (release 1.2's tile under release 1.3's bench),71.9,0.0,3.3,0,0,9886,release_1_3.rst
+top-41,nebo_mlse,a804ee9,whole sign-off passed in make signoff from a clean checkout of a804ee9 with frozen against release 1.2,63.0,0.0,4.1,0,0,92342,release_1_3.rst
+tile-29,mlse_tile,a804ee9,release run passed on the build of tile-28,71.9,0.0,3.3,0,0,9886,release_1_3.rst
