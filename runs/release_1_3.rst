@@ -165,8 +165,18 @@ the floor of +40 ps. The filter's output registers and the rest of the top
 keep release 1.2's worst of +76.4 ps. The register side's paths have over
 300 ps. At FF the worst hold into a new flop or from one, the scan paths to
 the next output register among them, was +19.7 ps in the flow's timing
-(``top-37``), and the sticky flop's data input, which takes the clear and
-the core reset, had over +50 ps.
+(``top-37``). The sticky flop has no reset pin, so its clear and its core
+reset reach it through D. The flow's timing at FF on the changed top, one
+corner in the session, gave these hold slacks into its D:
+
+===============================================  ==========
+Path into ``spare_g10_flop/D``                   Hold, FF
+===============================================  ==========
+through the clear (``saturation_clear``)         +154.8 ps
+through the core reset (``saturated_kept``)      +162.2 ps
+through the qualified set (``saturation_set``)   +84.5 ps
+from its own QN (the flag kept)                  +50.7 ps
+===============================================  ==========
 
 Frozen check against release 1.2
 --------------------------------
