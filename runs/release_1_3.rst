@@ -308,6 +308,19 @@ The run took 134 minutes and ended:
    IR SPREAD PASS VSS: 1.234% (8.6 mV) at FILLER_471_214 M1 (11.6100, 127.4400), limit 2.2%
    SIGNED OFF: both levels passed, and every own check
 
+``signoff run --release`` then passed at each level on the same build
+(``tile-29``, ``top-42``; ``runs/release_mlse_tile.txt``,
+``runs/release_nebo_mlse.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nebo_mlse: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+CI's dry run on a clean clone of ``0f1b9cc`` with an empty home passed all
+23 steps in 50 minutes. ``make handoff`` wrote release 1.3's views, with the
+changed top's GDS holding the tile's layout in all six copies.
+
 The top's whole run counts ``frozen`` among its 30 passed checks, against
 release 1.2's routed top of the same build. Its record check compared every
 figure with ``runs/signoff.csv`` and passed (18 of 18). The reports are

@@ -69,3 +69,4 @@ top-40,nebo_mlse,e52bd04,drc of the changed top under --seed 2 passed on 221 win
 tile-28,mlse_tile,a804ee9,whole sign-off passed in make signoff from a clean checkout of a804ee9 (release 1.2's tile under release 1.3's bench),71.9,0.0,3.3,0,0,9886,release_1_3.rst
 top-41,nebo_mlse,a804ee9,whole sign-off passed in make signoff from a clean checkout of a804ee9 with frozen against release 1.2,63.0,0.0,4.1,0,0,92342,release_1_3.rst
 tile-29,mlse_tile,a804ee9,release run passed on the build of tile-28,71.9,0.0,3.3,0,0,9886,release_1_3.rst
+top-42,nebo_mlse,a804ee9,release run passed on the build of top-41,63.0,0.0,4.1,0,0,92342,release_1_3.rst
