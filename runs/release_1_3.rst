@@ -318,8 +318,9 @@ The run took 134 minutes and ended:
    SIGNOFF PASS nebo_mlse: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 CI's dry run on a clean clone of ``0f1b9cc`` with an empty home passed all
-23 steps in 50 minutes. ``make handoff`` wrote release 1.3's views, with the
-changed top's GDS holding the tile's layout in all six copies.
+23 steps in 50 minutes. ``make handoff`` wrote release 1.3's views in the
+main build, whose routed DEFs equal the clean build's, with the changed
+top's GDS holding the tile's layout in all six copies.
 
 The top's whole run counts ``frozen`` among its 30 passed checks, against
 release 1.2's routed top of the same build. Its record check compared every
