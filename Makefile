@@ -45,7 +45,7 @@ checks: check-floorplan check-macros check-spares
 equivalence: eq-tile eq-top
 
 # CI
-CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop final-tile final-top metal-eco-top timing-tile-final timing-top-final \
+CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop test-regfile-clocks final-tile final-top metal-eco-top timing-tile-final timing-top-final \
 	timing-metal-top layout-tile layout-top early-tile early-top checks eq-tile eq-top eq-top-1.3 scan-tile scan-top flat-timing
 
 ci-steps:

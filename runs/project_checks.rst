@@ -55,3 +55,30 @@ gds_compare.py          the tile's base GDS against its scratch      DIFFER at r
 The first of these made the script stop with a Python error on the missing
 cell, which is a failure but not a report. It now names the cell and fails
 in the usual way.
+
+Four-state check
+----------------
+
+``tests/run_xprop.sh`` counted a run as finished when its log held any line
+beginning with ``BENCH``, and it dropped the simulator's exit status, so a
+four-state run that ended in ``BENCH FAIL`` passed. It now passes a run only
+with ``BENCH PASS``, a zero exit status and no unknown output. Both versions
+were run on release 1.3's RTL of ``fb463a3`` with ``out_llr[0]`` of the
+output register held at 0 (``DUT_FILES`` naming the changed copy), and the
+new one on the unchanged RTL.
+
+===========================  ==============================  ==============================================
+Script                       Input                           Result
+===========================  ==============================  ==============================================
+``run_xprop.sh`` before      ``out_llr[0]`` held at 0        exit 0, "no unknown output after reset" for
+                                                             both runs, whose logs end in ``BENCH FAIL``
+``run_xprop.sh`` after       ``out_llr[0]`` held at 0        exit 1, "the run did not pass" for ``snr``
+                                                             and ``reg_reset`` (LLR mismatch on lane 0)
+``run_xprop.sh`` after       the design                      exit 0, both runs passed
+===========================  ==============================  ==============================================
+
+The simulator exited with status 1 on the failing run as well. The branch
+that fails a run on its exit status alone, with ``BENCH PASS`` printed, was
+not seen to fail, since no such run was made. ``make ci`` now runs
+``make test-regfile-clocks`` as well (about 2 minutes), so every own test
+of ``make tests`` is a CI step.
