@@ -19,7 +19,7 @@ help:
 	@echo "make signoff       every level rebuilt and signed off"
 
 # FUNCTION
-bench: rtl-1.3
+bench: rtl-1.4
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only lock,design,bench,coverage --out build/signoff/bench_nebo_mlse -j $(JOBS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage --out build/signoff/bench_mlse_tile -j $(JOBS)
 
@@ -27,10 +27,10 @@ bench: rtl-1.3
 layout-tile: final-tile
 	$(SIGNOFF) run signoff/mlse_tile.toml --only placement,macros,grid,routing --out build/signoff/layout_mlse_tile -j $(JOBS)
 
-layout-top: metal-eco-top
+layout-top: metal-eco-top-1.4
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only placement,macros,grid,routing --out build/signoff/layout_nebo_mlse -j $(JOBS)
 
-mutants: rtl-1.3
+mutants: rtl-1.4
 	$(SIGNOFF) run signoff/nebo_mlse.toml --only mutants --out build/signoff/mutants_nebo_mlse -j $(JOBS)
 
 # LAYOUT
@@ -45,8 +45,8 @@ checks: check-floorplan check-macros check-spares
 equivalence: eq-tile eq-top
 
 # CI
-CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop test-regfile-clocks final-tile final-top metal-eco-top timing-tile-final timing-top-final \
-	timing-metal-top layout-tile layout-top early-tile early-top checks eq-tile eq-top eq-top-1.3 scan-tile scan-top flat-timing
+CI_STEPS := tools-check bench mutants test-e3 test-e5 test-xprop test-regfile-clocks final-tile final-top metal-eco-top-1.4 timing-tile-final timing-top-final \
+	timing-metal-top layout-tile layout-top early-tile early-top checks eq-tile eq-top eq-top-1.4 scan-tile scan-top flat-timing
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -64,9 +64,9 @@ handoff: views-tile views-top modes-tile modes-top
 # own check passes: an open item leaves the block not signed off.
 verdict = $(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['verdict'])" build/signoff/$(1)/report.json
 
-# Release 1.3's top is the routed base after the metal-only change, judged
-# against release 1.3's RTL.
-signoff: views-tile final-top metal-eco-top synth-top-1.3
+# The released top is the routed base after its metal-only changes, judged
+# against release 1.4's RTL.
+signoff: views-tile final-top metal-eco-top-1.4 synth-top-1.4
 	@failed=""; \
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(JOBS) || failed="$$failed mlse_tile"; \
 	$(SIGNOFF) run signoff/nebo_mlse.toml -j $(JOBS) || failed="$$failed nebo_mlse"; \

@@ -34,18 +34,18 @@
   "bench": {
     "top": "nebo_mlse_tb",
     "files": [
-      "build/release_1_3/rtl/lib/mlse_tie_bit.sv",
-      "build/release_1_3/rtl/top/mlse_accept_delay.sv",
-      "build/release_1_3/rtl/top/mlse_chain_launch.sv",
-      "build/release_1_3/rtl/top/mlse_config.sv",
-      "build/release_1_3/rtl/top/mlse_frame_counter.sv",
-      "build/release_1_3/rtl/top/mlse_input_stage.sv",
-      "build/release_1_3/rtl/top/mlse_output_stage.sv",
-      "build/release_1_3/rtl/top/mlse_reg_port_bus.sv",
-      "build/release_1_3/rtl/top/mlse_reg_port_core.sv",
-      "build/release_1_3/rtl/top/mlse_reset_sync.sv",
-      "build/release_1_3/rtl/top/mlse_whitening_filter.sv",
-      "build/release_1_3/rtl/nebo_mlse.sv",
+      "build/release_1_4/rtl/lib/mlse_tie_bit.sv",
+      "build/release_1_4/rtl/top/mlse_accept_delay.sv",
+      "build/release_1_4/rtl/top/mlse_chain_launch.sv",
+      "build/release_1_4/rtl/top/mlse_config.sv",
+      "build/release_1_4/rtl/top/mlse_frame_counter.sv",
+      "build/release_1_4/rtl/top/mlse_input_stage.sv",
+      "build/release_1_4/rtl/top/mlse_output_stage.sv",
+      "build/release_1_4/rtl/top/mlse_reg_port_bus.sv",
+      "build/release_1_4/rtl/top/mlse_reg_port_core.sv",
+      "build/release_1_4/rtl/top/mlse_reset_sync.sv",
+      "build/release_1_4/rtl/top/mlse_whitening_filter.sv",
+      "build/release_1_4/rtl/nebo_mlse.sv",
       "tb/mlse_model_pkg.sv",
       "tb/nebo_mlse_tb.sv"
     ],

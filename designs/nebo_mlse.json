@@ -1,34 +1,34 @@
 {
   "top": "nebo_mlse",
   "files": [
-    "build/release_1_3/rtl/mlse_pkg.sv",
-    "build/release_1_3/rtl/lib/mlse_clock_gate.sv",
-    "build/release_1_3/rtl/lib/mlse_sram_64x64.sv",
-    "build/release_1_3/rtl/lib/mlse_sync.sv",
-    "build/release_1_3/rtl/lib/mlse_tie_bit.sv",
-    "build/release_1_3/rtl/tile/mlse_backward_unit.sv",
-    "build/release_1_3/rtl/tile/mlse_branch_metrics.sv",
-    "build/release_1_3/rtl/tile/mlse_capture_buffer.sv",
-    "build/release_1_3/rtl/tile/mlse_engine.sv",
-    "build/release_1_3/rtl/tile/mlse_engine_control.sv",
-    "build/release_1_3/rtl/tile/mlse_tile_checks.sv",
-    "build/release_1_3/rtl/tile/mlse_forward_unit.sv",
-    "build/release_1_3/rtl/tile/mlse_llr_unit.sv",
-    "build/release_1_3/rtl/tile/mlse_min_select.sv",
-    "build/release_1_3/rtl/tile/mlse_reversal_buffer.sv",
-    "build/release_1_3/rtl/tile/mlse_tile.sv",
-    "build/release_1_3/rtl/tile/mlse_window_memory.sv",
-    "build/release_1_3/rtl/top/mlse_accept_delay.sv",
-    "build/release_1_3/rtl/top/mlse_chain_launch.sv",
-    "build/release_1_3/rtl/top/mlse_config.sv",
-    "build/release_1_3/rtl/top/mlse_frame_counter.sv",
-    "build/release_1_3/rtl/top/mlse_input_stage.sv",
-    "build/release_1_3/rtl/top/mlse_output_stage.sv",
-    "build/release_1_3/rtl/top/mlse_reg_port_bus.sv",
-    "build/release_1_3/rtl/top/mlse_reg_port_core.sv",
-    "build/release_1_3/rtl/top/mlse_reset_sync.sv",
-    "build/release_1_3/rtl/top/mlse_whitening_filter.sv",
-    "build/release_1_3/rtl/nebo_mlse.sv"
+    "build/release_1_4/rtl/mlse_pkg.sv",
+    "build/release_1_4/rtl/lib/mlse_clock_gate.sv",
+    "build/release_1_4/rtl/lib/mlse_sram_64x64.sv",
+    "build/release_1_4/rtl/lib/mlse_sync.sv",
+    "build/release_1_4/rtl/lib/mlse_tie_bit.sv",
+    "build/release_1_4/rtl/tile/mlse_backward_unit.sv",
+    "build/release_1_4/rtl/tile/mlse_branch_metrics.sv",
+    "build/release_1_4/rtl/tile/mlse_capture_buffer.sv",
+    "build/release_1_4/rtl/tile/mlse_engine.sv",
+    "build/release_1_4/rtl/tile/mlse_engine_control.sv",
+    "build/release_1_4/rtl/tile/mlse_tile_checks.sv",
+    "build/release_1_4/rtl/tile/mlse_forward_unit.sv",
+    "build/release_1_4/rtl/tile/mlse_llr_unit.sv",
+    "build/release_1_4/rtl/tile/mlse_min_select.sv",
+    "build/release_1_4/rtl/tile/mlse_reversal_buffer.sv",
+    "build/release_1_4/rtl/tile/mlse_tile.sv",
+    "build/release_1_4/rtl/tile/mlse_window_memory.sv",
+    "build/release_1_4/rtl/top/mlse_accept_delay.sv",
+    "build/release_1_4/rtl/top/mlse_chain_launch.sv",
+    "build/release_1_4/rtl/top/mlse_config.sv",
+    "build/release_1_4/rtl/top/mlse_frame_counter.sv",
+    "build/release_1_4/rtl/top/mlse_input_stage.sv",
+    "build/release_1_4/rtl/top/mlse_output_stage.sv",
+    "build/release_1_4/rtl/top/mlse_reg_port_bus.sv",
+    "build/release_1_4/rtl/top/mlse_reg_port_core.sv",
+    "build/release_1_4/rtl/top/mlse_reset_sync.sv",
+    "build/release_1_4/rtl/top/mlse_whitening_filter.sv",
+    "build/release_1_4/rtl/nebo_mlse.sv"
   ],
   "inc": [],
   "clocks": [

@@ -219,8 +219,7 @@ picture-tile-final: $(TILE_FINAL_STAMP)
 
 # RELEASE 1.3 RTL
 # rtl/ holds release 1.2's frozen RTL, which builds the base. Release 1.3's
-# change is a patch applied to a copy, and the design's file list names the
-# copy.
+# change is a patch applied to a copy.
 RTL_1_3       := build/release_1_3/rtl
 RTL_1_3_STAMP := build/release_1_3/stamp.$(call hash_of,$(wildcard rtl/*.sv rtl/*/*.sv) eco/release_1_3/rtl.patch)
 
@@ -234,11 +233,29 @@ $(RTL_1_3_STAMP):
 
 .PHONY: rtl-1.3
 
+# RELEASE 1.4 RTL
+# Release 1.4's change is a second patch, applied after release 1.3's, and
+# the design's file list names this copy.
+RTL_1_4       := build/release_1_4/rtl
+RTL_1_4_STAMP := build/release_1_4/stamp.$(call hash_of,$(wildcard rtl/*.sv rtl/*/*.sv) eco/release_1_3/rtl.patch eco/release_1_4/rtl.patch)
+
+rtl-1.4: $(RTL_1_4_STAMP)
+
+$(RTL_1_4_STAMP):
+	rm -rf build/release_1_4 && mkdir -p build/release_1_4
+	cp -r rtl $(RTL_1_4)
+	patch -s -d build/release_1_4 -p1 < eco/release_1_3/rtl.patch
+	patch -s -d build/release_1_4 -p1 < eco/release_1_4/rtl.patch
+	touch $@
+
+.PHONY: rtl-1.4
+
 # TOP
 TOP_DIR      := build/nebo_mlse
 TOP_RESULTS  := $(TOP_DIR)/orfs/results/asap7/nebo_mlse/base
-TOP_RTL_1_3  := $(call design_files,designs/nebo_mlse.json)
-TOP_RTL      ?= $(subst $(RTL_1_3)/,rtl/,$(TOP_RTL_1_3))
+TOP_RTL_1_4  := $(call design_files,designs/nebo_mlse.json)
+TOP_RTL_1_3  := $(subst $(RTL_1_4)/,$(RTL_1_3)/,$(TOP_RTL_1_4))
+TOP_RTL      ?= $(subst $(RTL_1_4)/,rtl/,$(TOP_RTL_1_4))
 TOP_SDC      := constraints/nebo_mlse.sdc
 
 TOP_SYNTH_STAMP := $(TOP_DIR)/synth/stamp.$(call hash_of,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEW_STAMP))
@@ -351,7 +368,7 @@ picture-top-final: $(TOP_FINAL_STAMP)
 early-tile: $(TILE_PLACE_STAMP)
 	signoff run signoff/mlse_tile.toml --early $(TILE_DIR)/place/mlse_tile.def
 
-early-top: $(TOP_PLACE_STAMP) synth-top-1.3
+early-top: $(TOP_PLACE_STAMP) synth-top-1.4
 	signoff run signoff/nebo_mlse.toml --early $(TOP_DIR)/place/nebo_mlse.def
 
 # FLOORPLAN AND SCAN TARGETS

@@ -1,9 +1,7 @@
 # TOP VIEWS
 # As the tile's, one corner a session, each with the tile's view of the same
 # corner under its six copies. The top's views are those of the released
-# layout, release 1.2's base after release 1.3's metal-only change.
-TOP_RELEASE       := $(TOP_METAL_RESULTS)
-TOP_RELEASE_STAMP := $(TOP_METAL_STAMP)
+# layout (flow/metal_eco.mk).
 TOP_VIEWS      := $(TOP_DIR)/views
 TOP_VIEW_STAMP := $(TOP_VIEWS)/stamp.$(call hash_of,$(TOP_RELEASE_STAMP) $(TILE_VIEW_STAMP) flow/common/abstract.tcl $(TOP_SDC))
 
@@ -94,8 +92,9 @@ Hand-off views of Nebo-MLSE
 ===========================
 
 Written by ``make handoff`` at commit ``$(HANDOFF_COMMIT)`` from the routed
-databases of both levels: the tile of release 1.2 and the top of release 1.3,
-which is release 1.2's routed top after a metal-only change. Each level has its folder, and ``LEVEL`` below stands
+databases of both levels: the tile of release 1.2 and the top of release 1.4,
+which is release 1.2's routed top after the metal-only changes of releases
+1.3 and 1.4. Each level has its folder, and ``LEVEL`` below stands
 for ``mlse_tile`` or ``nebo_mlse``. Every file was checked to exist and hold
 data, and the top's GDS to hold the tile's layout in all six copies.
 

@@ -16,10 +16,10 @@ scan_env = PNR_RUN="$(PNR_RUN)" SIMULATE="$(SIMULATE)" PYTHON=$(PYTHON) KIT_DIR=
 scan-tile: $(call stage_stamp,$(SCAN_STAGE),TILE)
 	$(scan_env) scripts/scan_shift.sh tile
 
-# Release 1.3's top is the routed base after its metal-only change, whose
-# used spare flops are listed in eco/release_1_3.
-scan-top: $(call stage_stamp,$(SCAN_STAGE),TILE) $(call stage_stamp,$(SCAN_STAGE),TOP) $(TOP_METAL_STAMP)
-	$(scan_env) TOP_DB=$(TOP_METAL_RESULTS)/6_final.odb TOP_USED_SPARES=eco/release_1_3/chained_spares.txt \
+# The released top is the routed base after its metal-only changes, whose
+# used spare flops are listed in eco/release_1_4.
+scan-top: $(call stage_stamp,$(SCAN_STAGE),TILE) $(call stage_stamp,$(SCAN_STAGE),TOP) $(TOP_RELEASE_STAMP)
+	$(scan_env) TOP_DB=$(TOP_RELEASE)/6_final.odb TOP_USED_SPARES=eco/release_1_4/chained_spares.txt \
 		scripts/scan_shift.sh top
 
 # FLAT TIMING
@@ -39,11 +39,11 @@ flat_view = FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(FLAT_DIR) 
 flat_pair = { $(call flat_view,abstract,$(1),$(2),$(3),$(4)) && $(call flat_view,flat,$(1),$(2),$(3),$(4)); } \
 	|| { echo "$(1) $(2)" >> $(FLAT_DIR)/failed; tail -n 3 $(FLAT_DIR)/*_$(1)_$(2).log; }
 
-# A routed top is release 1.3's, the base after its metal-only change.
-FLAT_TOP_DB = $(if $(filter 3_place,$(FLAT_STAGE)),$(TOP_RESULTS)/3_place.odb,$(TOP_METAL_RESULTS)/6_final.odb)
+# A routed top is the released one, the base after its metal-only changes.
+FLAT_TOP_DB = $(if $(filter 3_place,$(FLAT_STAGE)),$(TOP_RESULTS)/3_place.odb,$(TOP_RELEASE)/6_final.odb)
 
 flat-timing: $(call stage_stamp,$(FLAT_STAGE),TILE) $(call stage_stamp,$(FLAT_STAGE),TOP) $(TILE_VIEW_STAMP) \
-		$(if $(filter 3_place,$(FLAT_STAGE)),,$(TOP_METAL_STAMP))
+		$(if $(filter 3_place,$(FLAT_STAGE)),,$(TOP_RELEASE_STAMP))
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	$(call flat_level,$(TILE_RESULTS)/$(FLAT_STAGE).odb,mlse_tile)
 	$(call flat_level,$(FLAT_TOP_DB),nebo_mlse,$(TILE_VIEWS)/mlse_tile_slow.lib)
@@ -68,12 +68,12 @@ IR_MACRO_MW ?=
 IR_LEFS      = $(TECH_LEF) $(CELL_LEFS) $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEF) $(TILE_VIEWS)/mlse_tile.lef
 
-ir-spread: $(TOP_METAL_STAMP)
+ir-spread: $(TOP_RELEASE_STAMP)
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(PYTHON) scripts/power_sources.py signoff/nebo_mlse.toml > $(IR_DIR)/sources.tcl
 	IR_MACRO_MW=$(IR_MACRO_MW) $(PYTHON) scripts/ir_inputs.py build/signoff/mlse_tile/report.json \
 		signoff/nebo_mlse.limits.toml signoff/mlse_tile.limits.toml > $(IR_DIR)/inputs.sh
-	. $(IR_DIR)/inputs.sh && LEF_FILES="$(IR_LEFS)" DEF_FILE=$(TOP_METAL)/nebo_mlse.def \
+	. $(IR_DIR)/inputs.sh && LEF_FILES="$(IR_LEFS)" DEF_FILE=$(TOP_RELEASE_DIR)/nebo_mlse.def \
 		POWER_TSV=build/signoff/nebo_mlse/power/instances.tsv SOURCES_TCL=$(IR_DIR)/sources.tcl \
 		OUT_DIR=$(abspath $(IR_DIR)) IR_SINKS=$(IR_SINKS) $(GRID_RUN) scripts/ir_spread.tcl > $(IR_DIR)/run.log 2>&1 \
 		; status=$$? ; grep "^IR SPREAD" $(IR_DIR)/run.log ; test $$status -eq 0 && test $$(grep -c "^IR SPREAD PASS" $(IR_DIR)/run.log) -eq 2
@@ -132,14 +132,14 @@ clock-insertion: flat-timing
 # place, against the list that placed them.
 SPARE_LEFS := --lef $(CELL_LEFS) --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
-check-spares: $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP) $(TOP_METAL_STAMP)
+check-spares: $(TILE_FINAL_STAMP) $(TOP_FINAL_STAMP) $(TOP_RELEASE_STAMP)
 	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TILE_DIR)/place/spares.csv \
 		--report $(TILE_DIR)/final/spares.txt $(TILE_DIR)/final/mlse_tile.def
 	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TOP_DIR)/place/spares.csv \
 		--report $(TOP_DIR)/final/spares.txt $(TOP_DIR)/final/nebo_mlse.def
-	test -s $(TOP_METAL)/spares_used.txt
+	test -s $(TOP_RELEASE_DIR)/spares_used.txt
 	$(PYTHON) scripts/check_spares.py $(SPARE_LEFS) --list $(TOP_DIR)/place/spares.csv \
-		$$(awk '{ printf " --used %s", $$1 }' $(TOP_METAL)/spares_used.txt) \
-		--report $(TOP_METAL)/spares.txt $(TOP_METAL)/nebo_mlse.def
+		$$(awk '{ printf " --used %s", $$1 }' $(TOP_RELEASE_DIR)/spares_used.txt) \
+		--report $(TOP_RELEASE_DIR)/spares.txt $(TOP_RELEASE_DIR)/nebo_mlse.def
 
 .PHONY: check-spares

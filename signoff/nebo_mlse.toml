@@ -2,27 +2,27 @@ include = "signoff/nebo_mlse.limits.toml"
 design = "designs/nebo_mlse.json"
 patience = 3
 
-# Release 1.3 is release 1.2's routed base after a metal-only change, in
-# build/nebo_mlse/metal_eco. The base alone is judged with -D stage=final,
-# a placed layout with -D stage=place. Equivalence takes release 1.3's RTL,
-# synthesized on its own.
+# Release 1.4 is release 1.2's routed base after the metal-only changes of
+# releases 1.3 and 1.4, in build/nebo_mlse/metal_eco_1_4. The base alone is
+# judged with -D stage=final, a placed layout with -D stage=place.
+# Equivalence takes release 1.4's RTL, synthesized on its own.
 [vars]
-stage = "metal_eco"
+stage = "metal_eco_1_4"
 
 [files]
-synth = "build/nebo_mlse/synth_1_3/nebo_mlse.v"
+synth = "build/nebo_mlse/synth_1_4/nebo_mlse.v"
 def = "build/nebo_mlse/$stage/nebo_mlse.def"
 gds = "build/nebo_mlse/$stage/nebo_mlse.gds"
 
-# RELEASE 1.2 BASE
-# Only wiring may differ from release 1.2's routed top: every cell, filler
+# RELEASE 1.3 TOP
+# Only wiring may differ from release 1.3's routed top: every cell, filler
 # and tap stays where it was. The change routes on M1 to M7, so the supply
 # layers above them and their vias are held too.
 [frozen]
-start = "build/nebo_mlse/final/nebo_mlse.def"
+start = "build/nebo_mlse/metal_eco/nebo_mlse.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.3 is a metal-only change of release 1.2: base layers, pins, outline and the supply layers are kept"
+reason = "release 1.4 is a metal-only change of release 1.3: base layers, pins, outline and the supply layers are kept"
 
 [platform]
 lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef", "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]

@@ -3,6 +3,6 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 python3 -c 'import json; print("\n".join(json.load(open("designs/nebo_mlse.json"))["files"]))'
-echo build/release_1_3/rtl/models/fakeregfile_64x64.sv
+echo build/release_1_4/rtl/models/fakeregfile_64x64.sv
 echo tests/cases/icg_cell_model.sv
 echo tests/cases/tie_cell_model.sv

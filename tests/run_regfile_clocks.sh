@@ -12,15 +12,15 @@ mkdir -p "$work"
 # BUILDS
 build() {
   local name=$1 patch=$2 dir="$work/$1"
-  mkdir -p "$dir/build/release_1_3"
-  cp -r build/release_1_3/rtl "$dir/build/release_1_3/rtl"
+  mkdir -p "$dir/build/release_1_4"
+  cp -r build/release_1_4/rtl "$dir/build/release_1_4/rtl"
   if [ -n "$patch" ]; then
-    patch -s -p0 -d "$dir/build/release_1_3" < "$patch" || { echo "$name: patch failed"; return 1; }
+    patch -s -p0 -d "$dir/build/release_1_4" < "$patch" || { echo "$name: patch failed"; return 1; }
   fi
   files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/nebo_mlse.json"))["files"]))')
   (cd "$dir" && verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --x-initial unique --x-assign unique --top-module nebo_mlse_tb -Mdir obj $files \
-    build/release_1_3/rtl/models/fakeregfile_64x64.sv \
+    build/release_1_4/rtl/models/fakeregfile_64x64.sv \
     "$OLDPWD/tests/cases/icg_cell_model.sv" "$OLDPWD/tests/cases/tie_cell_model.sv" \
     "$OLDPWD/tb/mlse_model_pkg.sv" "$OLDPWD/tb/mlse_regfile_clock_check.sv" "$OLDPWD/tb/nebo_mlse_tb.sv" > build.log 2>&1) \
     || { tail -20 "$dir/build.log"; echo "$name: build failed"; return 1; }
