@@ -63,7 +63,7 @@
       "+test=gaps",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_handshake,flag_resets",
-      "+test=reg_reset,r20",
+      "+test=reg_reset,r20,reg_reset_sweep",
       "+test=registers,flag",
       "+test=enable,r17",
       "+test=filter,flag_lanes",

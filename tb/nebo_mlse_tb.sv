@@ -18,7 +18,7 @@ module nebo_mlse_tb;
   localparam logic [5:0] ADDR_COEF = 6'h03;
   localparam logic [5:0] ADDR_LEVEL0 = 6'h04;
   localparam logic [5:0] ADDR_LATENCY = 6'h08;
-  localparam logic [31:0] ID_VALUE = 32'h4D4C5302;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C5303;
 
   // DUT
   logic         clk = 1'b0;
@@ -593,11 +593,18 @@ module nebo_mlse_tb;
   endfunction
 
   // REGISTER PORT MONITOR
+  // A request stands from the first edge outside a register-port reset that
+  // samples reg_req high until reg_req is sampled low or a reset edge cuts it
+  // off. A request that the master holds through the reset therefore counts
+  // as a new one from the first edge after it.
   int          reg_edge_count = -1;
   bit          reg_pin_history [int];
   bit          reg_req_sampled;
   bit          reg_ack_before = 0;
   logic [31:0] reg_rdata_before = '0;
+  realtime     reg_clk_last_time = -1.0;
+  int          request_since = -1;     // first edge of the standing request, or -1
+  bit          request_acknowledged = 0;
 
   function automatic bit reg_in_reset(int r);
     return (r < 2) ? 1'b1 : !reg_pin_history[r-2];
@@ -608,6 +615,12 @@ module nebo_mlse_tb;
     reg_edge_clk[reg_edge_count] = edge_count;
     reg_pin_history[reg_edge_count] = reg_rst_n;
     reg_req_sampled = reg_req;
+    reg_clk_last_time = $realtime;
+    if (clk_last_time == $realtime) fail($sformatf("clk and reg_clk rose together at reg_clk edge %0d", reg_edge_count));
+  end
+
+  always @(posedge clk) begin
+    if (reg_clk_last_time == $realtime) fail($sformatf("clk and reg_clk rose together at reg_clk edge %0d", reg_edge_count));
   end
 
   always @(negedge reg_clk) begin
@@ -615,6 +628,18 @@ module nebo_mlse_tb;
     r = reg_edge_count;
 
     if (r >= 2) begin
+      // requests
+      if (reg_in_reset(r)) begin
+        request_since = -1;
+      end else if (reg_req_sampled && request_since < 0) begin
+        request_since = r;
+        request_acknowledged = 0;
+      end else if (!reg_req_sampled && request_since >= 0) begin
+        if (!request_acknowledged)
+          fail($sformatf("reg_req fell at reg_clk edge %0d before reg_ack rose for the request of edge %0d", r, request_since));
+        request_since = -1;
+      end
+
       if ($isunknown(reg_ack) || $isunknown(reg_rdata)) begin
         fail($sformatf("unknown register port output after reg_clk edge %0d", r));
       end else begin
@@ -622,10 +647,22 @@ module nebo_mlse_tb;
           fail($sformatf("reg_ack or reg_rdata set at register reset edge %0d", r));
         if (!reg_ack && reg_rdata != 0)
           fail($sformatf("reg_rdata %h without reg_ack after reg_clk edge %0d", reg_rdata, r));
-        if (reg_ack && !reg_ack_before && !reg_req_sampled)
-          fail($sformatf("reg_ack rose without a request at reg_clk edge %0d", r));
         if (reg_ack && reg_ack_before && reg_rdata != reg_rdata_before)
           fail($sformatf("reg_rdata changed while reg_ack stood at reg_clk edge %0d", r));
+
+        // one rise of reg_ack per request, and no fall while it stands
+        if (reg_ack && !reg_ack_before) begin
+          if (request_since < 0)
+            fail($sformatf("reg_ack rose without a request at reg_clk edge %0d", r));
+          else if (request_acknowledged)
+            fail($sformatf("reg_ack rose a second time at reg_clk edge %0d for the request standing since edge %0d", r, request_since));
+          else if (r < request_since + 2)
+            fail($sformatf("reg_ack rose at reg_clk edge %0d, before two synchronizers could pass the request standing since edge %0d",
+                           r, request_since));
+          request_acknowledged = 1;
+        end
+        if (!reg_ack && reg_ack_before && reg_req_sampled && !reg_in_reset(r))
+          fail($sformatf("reg_ack fell with reg_req high at reg_clk edge %0d, outside a register-port reset", r));
       end
       reg_ack_before = reg_ack;
       reg_rdata_before = reg_rdata;
@@ -1554,6 +1591,170 @@ module nebo_mlse_tb;
     clk_cycles(100);
   endtask
 
+  // REGISTER-PORT RESET SWEEP
+  // A single reset edge is placed at each reg_clk edge from the one that would
+  // sample a request to the one after its acknowledge, and the master holds
+  // reg_req through it, lowering it `hold` edges after it sees the held
+  // request's reg_ack. Edges are counted from B, the edge after the pin's one
+  // low edge, so the reset edge is B+1.
+  localparam int SWEEP_OFFSETS = 5;
+  localparam int SWEEP_HOLDS = 4;
+  localparam int SWEEP_STATES = 4;
+  localparam int SWEEP_RISE_FREE = 5;      // latest rise from B: sampled at B+2, acknowledged within three edges
+  localparam int SWEEP_RISE_CUT = 7;       // sampled by B+4 after a cut-off handshake
+
+  string sweep_state_names [SWEEP_STATES] = '{"no request sampled", "sampled, not served", "served, reg_ack low",
+                                               "reg_ack high, reg_req high"};
+  real   sweep_periods [2] = '{5.0, 0.847};
+  int    sweep_count [2][SWEEP_STATES];
+  int    sweep_earliest [2][SWEEP_STATES];
+  int    sweep_latest [2][SWEEP_STATES];
+
+  function automatic string padded(string text, int width);
+    while (text.len() < width) text = {text, " "};
+    return text;
+  endfunction
+
+  // Changes the clk period from the next rising edge of clk on. The switch
+  // is made just after a rising edge of reg_clk, which keeps the first edges
+  // at the new period clear of reg_clk.
+  task automatic set_clk_period(real period);
+    @(posedge reg_clk);
+    @(negedge clk);
+    period_ns = period;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // One handshake on COEF with the reset edge `offset` edges after the edge E
+  // that would sample it. Returns the value that COEF holds afterwards.
+  task automatic sweep_case(int clock, bit we, int offset, int hold, logic [31:0] value, inout logic [31:0] coef);
+    int sample_edge, reset_edge, edge_b, ack_edge, state, limit;
+    bit ack_before_reset;
+    logic [31:0] data;
+    string what;
+
+    @(negedge reg_clk);
+    for (int wait_edges = 0; reg_ack; wait_edges++) begin
+      if (wait_edges == 8) begin
+        fail($sformatf("reg_ack still high at reg_clk edge %0d, with no request", reg_edge_count));
+        return;
+      end
+      @(negedge reg_clk);
+    end
+    sample_edge = reg_edge_count + 3;
+    reset_edge = sample_edge + offset;
+    edge_b = reset_edge - 1;
+    if (we) what = "write";
+    else what = "read";
+    what = $sformatf("%s, clk %0.3f ns, reset edge E+%0d, hold %0d", what,
+                     sweep_periods[clock], offset, hold);
+
+    // pin low at edge B-1 alone, request raised for edge E and held
+    ack_edge = -1;
+    ack_before_reset = 0;
+    forever begin
+      reg_rst_n = reg_edge_count + 1 != edge_b - 1;
+      if (reg_edge_count + 1 == sample_edge) reg_raise_now(we, ADDR_COEF, value);
+      if (reg_ack && reg_edge_count >= sample_edge && reg_edge_count < reset_edge) ack_before_reset = 1;
+      if (reg_ack && reg_edge_count > reset_edge) begin
+        ack_edge = reg_edge_count;
+        break;
+      end
+      if (reg_edge_count > edge_b + SWEEP_RISE_CUT + 8) break;
+      @(negedge reg_clk);
+    end
+    if (reg_pin_history[edge_b - 1] || !reg_pin_history[edge_b - 2] || !reg_pin_history[edge_b])
+      fail($sformatf("bench: %s: reg_rst_n was not low at edge %0d alone", what, edge_b - 1));
+
+    // state of the cut-off handshake at the reset edge
+    if (offset == 0) state = 0;
+    else if (ack_before_reset) state = 3;
+    else if (serve_edge(sample_edge) <= reg_edge_clk[reset_edge]) state = 2;
+    else state = 1;
+
+    // the held request's acknowledge
+    limit = edge_b + (state == 0 ? SWEEP_RISE_FREE : SWEEP_RISE_CUT);
+    if (ack_edge < 0) begin
+      fail($sformatf("%s: reg_ack of the held request not high by edge B+%0d", what, reg_edge_count - edge_b));
+      reg_drop();
+      reg_wait_release(3);
+      return;
+    end
+    if (ack_edge > limit)
+      fail($sformatf("%s: reg_ack of the held request rose at edge B+%0d, after B+%0d", what, ack_edge - edge_b, limit - edge_b));
+    if (sweep_count[clock][state] == 0 || ack_edge - edge_b < sweep_earliest[clock][state])
+      sweep_earliest[clock][state] = ack_edge - edge_b;
+    if (sweep_count[clock][state] == 0 || ack_edge - edge_b > sweep_latest[clock][state])
+      sweep_latest[clock][state] = ack_edge - edge_b;
+    sweep_count[clock][state]++;
+    if (trace) $display("TRACE %s: %s at the reset, reg_ack at B+%0d", what, sweep_state_names[state], ack_edge - edge_b);
+
+    data = reg_rdata;
+    if (we) begin
+      if (data != 0) fail($sformatf("%s: acknowledged with data %h", what, data));
+      apply_write(ADDR_COEF, value);
+      coef = {24'h0, value[7:0]};
+    end else if (data != coef) begin
+      fail($sformatf("%s: COEF reads %h, expected %h", what, data, coef));
+    end
+
+    // reg_ack stands until the master lowers reg_req
+    repeat (hold) @(negedge reg_clk);
+    if (!reg_ack) fail($sformatf("%s: reg_ack fell before the master lowered reg_req", what));
+    reg_drop();
+    reg_wait_release(3);
+  endtask
+
+  task automatic run_reg_reset_sweep();
+    real saved_period;
+    logic [31:0] coef;
+    logic [31:0] value;
+    int index;
+    string cells [2];
+
+    symbol_step = 14;
+    noise_span = 250;
+    reg_setup(channel_setup(14, 0, 10));
+    enable_quiet();
+    traffic_on = 1;
+    fast_handshake = 1;
+    clk_cycles(100);
+    coef = 32'd10;
+    index = 0;
+    saved_period = period_ns;
+    foreach (sweep_periods[clock]) begin
+      set_clk_period(sweep_periods[clock]);
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        for (int hold = 0; hold < SWEEP_HOLDS; hold++) begin
+          index++;
+          value = random32();
+          value[7:0] = 8'h2C + 8'(3 * index);
+          sweep_case(clock, 1'b1, offset, hold, value, coef);
+          sweep_case(clock, 1'b0, offset, hold, '0, coef);
+        end
+      end
+    end
+    set_clk_period(saved_period);
+    reg_expect(ADDR_COEF, coef, "COEF after the register-port reset sweep");
+
+    // rise of the held request's reg_ack by state at the reset edge
+    $display("register-port reset sweep: rise of the held request's reg_ack, reg_clk edges after B (reset edge B+1)");
+    foreach (cells[clock]) cells[clock] = $sformatf("clk %0.3f ns", sweep_periods[clock]);
+    $display("  %s %s %s", padded("state at the reset edge", 28), padded(cells[0], 24), cells[1]);
+    for (int state = 0; state < SWEEP_STATES; state++) begin
+      foreach (cells[clock]) begin
+        if (sweep_count[clock][state] == 0) cells[clock] = "-";
+        else if (sweep_earliest[clock][state] == sweep_latest[clock][state])
+          cells[clock] = $sformatf("B+%0d, %0d cases", sweep_latest[clock][state], sweep_count[clock][state]);
+        else
+          cells[clock] = $sformatf("B+%0d to B+%0d, %0d cases", sweep_earliest[clock][state], sweep_latest[clock][state],
+                                   sweep_count[clock][state]);
+      end
+      $display("  %s %s %s", padded(sweep_state_names[state], 28), padded(cells[0], 24), cells[1]);
+    end
+    clk_cycles(100);
+  endtask
+
   task automatic run_random();
     int lengths [10] = '{1, 1, 1, 2, 3, 5, 47, 48, 49, 60};
     int base, cycle;
@@ -1979,6 +2180,7 @@ module nebo_mlse_tb;
         "core_reset": run_core_reset();
         "reset_handshake": run_reset_handshake();
         "reg_reset": run_reg_reset();
+        "reg_reset_sweep": run_reg_reset_sweep();
         "registers": run_registers();
         "enable": run_enable();
         "filter": run_filter();
