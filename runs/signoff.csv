@@ -20,7 +20,7 @@ nebo_mlse,core_area_um2,107622
 nebo_mlse,die_area_um2,107622
 nebo_mlse,excepted_endpoints,748
 nebo_mlse,exceptions,8
-nebo_mlse,hold_slack_ns,0.004054
+nebo_mlse,hold_slack_ns,0.004238
 nebo_mlse,latency_spread_cycles,0
 nebo_mlse,max_delays_ns,0.847
 nebo_mlse,period_ns,0.847
