@@ -165,7 +165,8 @@ A start-up runs as follows:
    only after ``reg_rst_n`` has been low at three ``reg_clk`` edges in a
    row. ``reg_rst_n`` may rise before or after it.
 3. From the first ``reg_clk`` edge after the register-port reset, read
-   ``ID`` (``0x4D4C5301``) and ``LATENCY`` (140).
+   ``ID`` (the release's value, listed under `Revision`_) and ``LATENCY``
+   (140).
 4. Write ``COEF`` and ``LEVEL0`` to ``LEVEL3`` where the channel needs
    other than the reset values.
 5. Write 1 to ``CTRL.enable``. Acceptance starts at the next edge of
@@ -176,10 +177,11 @@ Register port
 
 The port is a four-phase request and acknowledge on ``reg_clk`` (50 MHz),
 and the registers are listed in *Nebo-MLSE interface*, sections Registers
-and Handshake. ``reg_ack`` rises within three ``reg_clk`` cycles of the edge
-that sampled the request, and ``clk`` must run at least four times as fast
-as ``reg_clk``. The request and the acknowledge cross inside the block
-through two-flop synchronizers, so the chip sees only ``reg_clk`` paths.
+and Handshake. Unless a core reset delays the serve, ``reg_ack`` rises
+within three ``reg_clk`` cycles of the edge that sampled the request, and
+``clk`` must run at least four times as fast as ``reg_clk``. The request
+and the acknowledge cross inside the block through two-flop synchronizers,
+so the chip sees only ``reg_clk`` paths.
 
 Revision
 --------
@@ -201,13 +203,17 @@ Release   ``ID``    Base          Change
 1.1       --        own           register-file clocks gated by their enables
 1.2       0x01      own           spare groups and the revision on tie cells
 1.3       0x02      release 1.2   ``STATUS.saturated``, in metal alone on release 1.2's base
+1.4       0x03      release 1.3   register port after a one-edge port reset, in metal alone
 ========  ========  ============  =========================================================
 
 Releases 1.0 and 1.1 read ``ID`` as ``0x4D4C5301`` from ordinary constant
 logic. Release 1.3 is release 1.2's routed top with new metal and vias only,
-and release 1.2's tile with its views, so its floorplan, pins and the
-tile's views are release 1.2's. The top's timing models are written again
-from the changed top.
+and release 1.4 is release 1.3's routed top in the same way. Both keep
+release 1.2's tile with its views, so their floorplan, pins and the tile's
+views are release 1.2's. The top's timing models are written again from
+the changed top. Release 1.4 takes a request that the master holds through
+a register-port reset of one edge as one new request, where release 1.3
+could acknowledge it twice (*Nebo-MLSE interface*, section Resets).
 
 Saturation flag
 ---------------
@@ -264,9 +270,10 @@ of the routed base as follows.
    changed, which decides the masks of the revision.
 7. A spare flop that stands for a functional register joins a chain in the
    same change, and the scan check reads it from an explicit list
-   (``eco/release_1_3/chained_spares.txt``).
+   (``eco/release_1_4/chained_spares.txt``).
 
-Release 1.3 is such a change (``runs/release_1_3.rst``). The qualifying
+Releases 1.3 and 1.4 are such changes (``runs/release_1_3.rst``,
+``runs/release_1_4.rst``). The qualifying
 changes of release 1.2 are recorded in ``runs/release_1_2.rst``.
 
 Scan
@@ -274,9 +281,9 @@ Scan
 
 Every flop is a scan flop, and the clock gates take ``scan_en`` as their
 test enable, so every flop shifts. The unused spare flops are the exception:
-24 in each tile and 14 in release 1.3's top (``spare_g*_flop``) have their
-clock, data, scan input and enable tied low and stand on no chain. The ten
-top spare flops that release 1.3 uses are on the chains. ``scan_en`` high selects the shift mode,
+24 in each tile and 13 in release 1.4's top (``spare_g*_flop``) have their
+clock, data, scan input and enable tied low and stand on no chain. The
+eleven top spare flops that releases 1.3 and 1.4 use are on the chains. ``scan_en`` high selects the shift mode,
 in which ``clk`` and ``reg_clk`` both run at 10 ns.
 
 ===========  ===========  ==============  ==================================================
@@ -286,14 +293,15 @@ Chains       Clock        Flops each      Path
                                           die's middle, chain ``i`` of tiles 0 to 5
                                           (467 to 494 flops each), the top's flops east of
                                           it, ``scan_out[i]``
-16           ``reg_clk``  74              ``scan_in[16]``, the register port's flops,
+16           ``reg_clk``  75              ``scan_in[16]``, the register port's flops,
                                           ``scan_out[16]``
 ===========  ===========  ==============  ==================================================
 
-The lengths are those of release 1.3's top, from ``make scan-top`` on the
+The lengths are those of release 1.4's top, from ``make scan-top`` on the
 changed top. Each of chains 0 to 15 holds 97 to 100 of the top's flops.
 Release 1.3's ten flops stand on chains 0, 1, 2, 3, 5, 6, 8, 11 and 14 (two
-on chain 14), each just ahead of the register whose clock leaf it takes.
+on chain 14), and release 1.4's one on chain 16, each just ahead of the
+register whose clock leaf it takes.
 Chain ``i`` has
 the same length in every tile. The tile's chains are stitched again by clock
 leaf once its tree stands (``flow/mlse_tile/clock_tree.mk``), and they
@@ -329,7 +337,7 @@ Cycles not accepted      ``out_valid`` low and ``out_llr`` all 0
 
 The latency is the same for every lane, window, tile and engine, and it can
 be read from ``LATENCY``. The decoder can align on ``out_valid`` or count
-140 cycles from ``in_valid``. The measurement is ``runs/latency.rst``.
+140 cycles from each accepted cycle. The measurement is ``runs/latency.rst``.
 
 Power
 -----

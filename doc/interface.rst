@@ -57,12 +57,13 @@ Registers
 
 Addresses not listed read 0 and ignore writes. Writes to read-only registers are
 ignored. Unused bits read 0. ``STATUS`` bit 1 is write-one-to-clear, and every
-other bit of ``STATUS`` ignores writes.
+other bit of ``STATUS`` ignores writes. A read served at edge ``e`` returns the
+register as it stood before ``e``.
 
 =======  ==========  ====  ==========  ================================================================
 Address  Name        Type  Reset       Content
 =======  ==========  ====  ==========  ================================================================
-0x00     ID          RO    0x4D4C5302  block code 0x4D4C53 in bits 31:8, revision 0x02 in bits 7:0
+0x00     ID          RO    0x4D4C5303  block code 0x4D4C53 in bits 31:8, revision 0x03 in bits 7:0
 0x01     CTRL        RW    0           bit 0 ``enable``
 0x02     STATUS      RO    1           bit 0 ``idle``: ``enable`` is 0 and no accepted cycle is in flight
                      W1C   0           bit 1 ``saturated``: the filter clamped a lane of an accepted cycle
@@ -74,7 +75,7 @@ Address  Name        Type  Reset       Content
 0x08     LATENCY     RO    ``L``       bits 7:0, the constant ``L``
 =======  ==========  ====  ==========  ================================================================
 
-The revision in ``ID`` bits 7:0 is set in metal. It reads 0x02 in this
+The revision in ``ID`` bits 7:0 is set in metal. It reads 0x03 in this
 release, and a metal-only revision of the block may change it (see the
 integration notes, section Revision).
 
@@ -104,8 +105,6 @@ set flag means that the equalizer's scale breaks the limit above.
 - A write to ``STATUS`` with bit 1 high, served at edge ``e``, clears the flag
   at ``e``. A write with bit 1 low leaves it. When a set and a clear fall on the
   same edge, the set wins, so no clamped cycle is lost.
-- A read served at edge ``e`` returns the flag as it stood before ``e``: a set
-  or a clear at ``e`` shows in the next read.
 - A core reset clears the flag at every reset edge, and a cycle accepted before
   or at the last reset edge never sets it, however short the reset.
 - A register-port reset leaves the flag as it is.
@@ -131,12 +130,16 @@ The master drives a four-phase handshake.
 3. The master lowers ``reg_req``. ``reg_ack`` falls and ``reg_rdata`` returns to 0
    once the core has seen the request fall.
 
-A request is served exactly once. Served between two core edges, a write changes
-the register from one cycle to the next, so every sample is handled wholly with
-the old or wholly with the new value. With ``reg_clk`` at 50 MHz ``reg_ack`` rises
+A request that no reset cuts off is served exactly once. Served between two core
+edges, a write changes the register from one cycle to the next, so every sample is
+handled wholly with the old or wholly with the new value. With ``reg_clk`` at 50 MHz ``reg_ack`` rises
 within three ``reg_clk`` cycles after the edge that sampled the request, and falls
-within three after the edge that sampled it low. ``clk`` must run at least four
-times as fast as ``reg_clk``.
+within three after the edge that sampled it low. When a core reset delays the
+serve, ``reg_ack`` rises by the third ``reg_clk`` edge after the serving edge.
+``clk`` must run at least four times as fast as ``reg_clk``.
+
+``reg_clk`` may stop, at either level, while ``reg_rst_n`` is high and ``reg_req``
+and ``reg_ack`` are low.
 
 Resets
 ------
@@ -187,7 +190,9 @@ Core reset (``rst_n``):
   =======================================================  ===============================================================
 
   A write served before the reset is lost with the rest of the configuration. A
-  request is never served twice.
+  request is never served twice. If a register-port reset cuts off a request
+  that is waiting for the end of the core reset, whether that request is served
+  is not specified.
 
 Register-port reset (``reg_rst_n``):
 
@@ -197,11 +202,18 @@ Register-port reset (``reg_rst_n``):
   The core sees the request fall and ends its side of the handshake. A write that
   the core served before the reset stays written.
 - A request that the master still holds after the reset is a new request and is
-  served once. The port takes a new request only while its synchronized
-  acknowledge is low, so the held request is sampled at the first edge after
-  the last reset edge at which the core's acknowledge of the cut-off handshake
-  has come back low. That is the first edge after the reset when no handshake
-  stood, and at most four edges after it when ``reg_ack`` was high.
+  served once. The port takes it only once the core's acknowledge of the
+  cut-off handshake has passed the synchronizer and come back low, so it is
+  sampled at the edges below. ``reg_ack`` stays low until the new request has
+  been served, and then rises once.
+
+  ================================================  =============================
+  Handshake at the first reset edge (``A+2``)       Held request sampled at
+  ================================================  =============================
+  no request standing, ``reg_ack`` low              ``B+2``
+  request sampled, ``reg_ack`` not yet high         ``B+4`` at the latest
+  ``reg_ack`` high                                  ``B+4`` at the latest
+  ================================================  =============================
 - ``STATUS.saturated`` is kept. A write of 1 to ``STATUS`` that the reset cut off
   and that the master still holds is a new request, as above, so it clears
   the flag again after the reset, even when the core served it before the
@@ -217,12 +229,14 @@ accepted, because ``CTRL.enable`` is 0.
 Configuration changes in traffic
 --------------------------------
 
-- Setting ``CTRL.enable`` starts acceptance at the next edge of ``clk``. Clearing
-  it stops acceptance. Cycles accepted before the change come out normally.
+- A write to ``CTRL`` served at edge ``e`` takes effect for the cycle sampled at
+  ``e+1``. The cycle sampled at ``e`` is handled with the old value. Cycles
+  accepted before the change come out normally.
 - ``COEF`` and the levels may be written at any time and read back at once. The
   datapath uses a copy that follows the registers at every ``clk`` edge at which
   ``STATUS.idle`` was 1 and is frozen otherwise, so a value written while enabled
   takes effect only after a later disable has drained the pipeline. A window uses
   one set of levels, the copy in force for its accepted slots.
-- Samples held in the filter and warm-up histories keep the coefficient they were
-  filtered with.
+- The warm-up history keeps its samples as they were filtered. Lane 0 of the
+  first accepted cycle after a change is filtered with the new coefficient from
+  the raw lane 17 of the last accepted cycle.

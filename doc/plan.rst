@@ -723,6 +723,12 @@ RTL in ``build/release_1_3/rtl``, so that ``rtl/`` still builds release 1.2's
 base exactly. The change touches the filter (nine pair flags), the accepted
 flags (an output of stage 2), the configuration (the sticky flag, its clear
 and its read bit, and revision 0x02) and their wiring at the top.
+Release 1.4 mends the register port for a failing bench case, a request
+held through a register-port reset of one edge that was acknowledged twice.
+Its change is ``eco/release_1_4/rtl.patch``, applied after release 1.3's in
+``build/release_1_4/rtl``. It adds one flop to the port's ``reg_clk`` half,
+which keeps a new request out for one more edge after a reset edge that
+found a request standing, and sets revision 0x03.
 The routed sizes at the freeze come from the whole sign-off runs recorded in
 ``runs/signoff.csv``.
 
