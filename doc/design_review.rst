@@ -324,3 +324,20 @@ requirements with release 1.2's routed top for facts. The runs are named in
      - The sizing table in :doc:`plan` (section Saturation flag) and the
        used spares by type and place from ``make check-spares`` on the
        changed top, in ``runs/release_1_3.rst``
+   * - R22
+     - A register-port reset of one edge just after the edge that sampled a
+       request let the held request in while the core's acknowledge of the
+       cut-off handshake was still in the synchronizer's first flop:
+       ``reg_ack`` rose for the old serve, fell with ``reg_req`` high and
+       rose again. The bench's port monitor did not check that ``reg_ack``
+       holds until ``reg_req`` falls.
+     - major
+     - Release 1.4 adds ``cut_q``, which keeps the port's request guard
+       closed for one more edge after a reset edge that found a request
+       standing, as a metal-only change of release 1.3's top. The interface
+       gives the held request's sampling edge for each state of the cut-off
+       handshake (section Resets).
+     - Bench: the port monitor in every run, and
+       ``test=reg_reset,r20,reg_reset_sweep`` (a one-edge reset at each
+       edge of a read and a write handshake, at two clock ratios), in
+       ``runs/register_port_reset.rst``

@@ -15,15 +15,17 @@ needs to place, connect, time and power the block. ``make handoff`` writes
 its views into ``build/handoff``: GDS, abstract LEF, timing models at SS,
 TT and FF, netlist, SPEF, and the SDC of each mode.
 
-The block is signed off in release 1.3, which is release 1.2's tile and
-release 1.2's routed top after a metal-only change (section Revision). One
-``make signoff`` from a clean checkout of ``a804ee9`` gave SIGNOFF PASS at
-both levels, and every own check passed (``tile-28`` and ``top-41``,
-``runs/release_1_3.rst``). Figures come from the runs named beside them.
+The block is signed off in release 1.4, which is release 1.2's tile and
+release 1.2's routed top after the metal-only changes of releases 1.3 and
+1.4 (section Revision). One ``make signoff`` from a clean checkout of
+``fabafd1`` gave SIGNOFF PASS at both levels, and every own check passed
+(``tile-30`` and ``top-43``, ``runs/release_1_4.rst``). Figures come from the
+runs named beside them.
 The outline, pins, floorplan, grid and clocking are those of release 1.1,
 which the sign-off's frozen check confirmed against release 1.1's routed
-layout in release 1.2 (``tile-24`` and ``top-29``), and release 1.3's
-frozen check kept release 1.2's base layers, pins and outline. The clock
+layout in release 1.2 (``tile-24`` and ``top-29``), and the frozen checks of
+releases 1.3 and 1.4 kept the base layers, pins and outline of the release
+before. The clock
 insertion table below was measured on release 1.2's layout. The other clock
 figures come from release 1.0's clean clone of ``dc2e4f7`` (``tile-13`` and
 ``top-15``) and were not read again.
@@ -372,7 +374,7 @@ timed at SS with 0.63 V. The chip must therefore hold at least
 under the slow conditions.
 
 Sign-off's own drop check reads 1.92% on ``VDD`` and 2.05% on ``VSS`` in
-release 1.3 (``top-41``), as in release 1.2, within the top's 2.2%, and the tile's own
+release 1.4 (``top-43``), as in releases 1.2 and 1.3, within the top's 2.2%, and the tile's own
 sign-off reads 0.22% on either rail inside a tile (``tile-23``). Added, the two stay below 2.3% on either rail, against the
 block's 3%. The check feeds each tile's current into one node of each of the
 tile's supply pins and so crowds it there (``runs/top_ir_drop.rst``); in
@@ -387,8 +389,8 @@ the same way, so a chip flow that joins supplies by pin finds them. Besides
 them each rail has small pin marks of its M1 and M2 rails and M8 straps at
 the east and west edges.
 
-At the workload the block draws 400.6 mW in release 1.3 (``top-41``; 400.5 mW
-in release 1.2): each tile 65.7 mW (``tile-28``) and the top's own logic
+At the workload the block draws 400.6 mW in release 1.4 (``top-43``; 400.5 mW
+in release 1.2): each tile 65.7 mW (``tile-30``) and the top's own logic
 6.5 mW. That is about
 0.58 A on each rail, or 1.7 mA a join point. It is an estimate, at the
 typical corner, with the register files on their typical-only model. Each
@@ -419,7 +421,7 @@ outline every layer is the chip's.
 Open items
 ----------
 
-``tb/pending`` is empty in release 1.3. The drop item of release 1.0 is
+``tb/pending`` is empty in release 1.4. The drop item of release 1.0 is
 closed: with each register file's clocks gated the tiles draw 66.2 mW each,
 and sign-off's drop check of the top passes (`Power`_). The way that check
 feeds a tile's current, at one node of each of its supply pins, is unchanged,

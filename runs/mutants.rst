@@ -765,3 +765,29 @@ and 107 of release 1.0, proved above, and 9, a register file's read gate
 enable held at 1. Survivor 9 changes no port and no stored word, only the
 clock pin's power, and ``make test-regfile-clocks`` fails on a copy with
 the x4 gates' enables held at 1, as for survivor 14.
+
+Release 1.4
+-----------
+
+The top's mutant check drew again from release 1.4's RTL with the bench of
+release 1.4 (``build/signoff/mutants_nebo_mlse`` of the main build, the
+same draw as the clean run's). 29 of 30 mutants were caught (5 others proved
+equivalent) and 18 of 20 in control logic (2 proved equivalent). None of the
+draw fell in ``cut_q``'s logic, and release 1.3's RTL, which is release 1.4's
+with ``cut_q`` held at 0, fails ``test=reg_reset,r20,reg_reset_sweep``. The
+survivors are:
+
+.. code-block:: text
+
+   note: survivor 13 (all): rtl/lib/mlse_clock_gate.sv:12: g_tile[0].u_tile.g_engine[0].u_engine.u_memory.u_bank0_high.u_read_gate.test_enable inverted at pin SE of g_tile[5].u_tile.g_engine[2].u_engine.u_memory.u_bank0_high.u_write_gate.g_icg.u_icg
+   note: survivor 98 (control): rtl/tile/mlse_tile.sv:88: bit 1 of 'frame_cycle + 1'b1' inverted in 'frame_cycle <= '0;', in the logic of g_tile[2].u_tile.frame_cycle
+   note: survivor 100 (control): rtl/tile/mlse_engine_control.sv:41: g_tile[5].u_tile.g_engine[0].u_engine.u_checks.reset stuck at 0 as the condition of 'if (reset) begin', in the logic of g_tile[5].u_tile.g_engine[2].u_engine.u_control.burst_delay
+
+Survivor 13 is the mutant that release 1.3 drew as survivor 14, numbered
+one lower because the draw changed with the RTL, and ``make
+test-regfile-clocks``, now a CI step, fails on its kind. Survivors 98 and
+100 are release 1.0's, proved above.
+
+On the tile the clean run of ``fabafd1`` drew as in release 1.3: 28 of 30
+caught and 18 of 20 in control logic, with survivors 8, 9, 102 and 107, all
+accounted for above.

@@ -215,24 +215,24 @@ edges and the clears, and the serve edges are computed from the bench's own
 request timing and checked against the edge recorded at the sampling
 ``reg_clk`` edge.
 
-=============================  ================================================================
-Entry                          What the new run checks
-=============================  ================================================================
-``registers,flag``             unaccepted clamps (enable 0, ``in_valid`` 0), outputs of exactly
-                               63 and -64, keep on reads and on writes of 0, clear by 2 and by
-                               0xFFFFFFFF, the lag (served at ``n+4`` reads 1, at ``n+3`` reads
-                               0), set and clear on one edge and one edge apart
-``filter,flag_lanes``          each lane 0 to 17 clamped alone at each rail by the least margin
-``reset_handshake,flag_resets``  each reset alone in mid-traffic with the flag set, and an access
-                               right after it
-``enable,r17``                 clamps accepted at ``A`` and ``A+1`` under core resets of one and
-                               two low edges, read at ``B+2`` and ``B+4``, eight cases
-``reg_reset,r20``              a write of 1 cut off in three phases of its handshake, with a
-                               clamp before it is served again
-``warmup,survivor13``          levels that depend on the previous symbol, six core resets with
-                               stale history, the first accepted cycle at frame cycle 3, 4 or 5
-                               modulo 16
-=============================  ================================================================
+=================================  ================================================================
+Entry                              What the new run checks
+=================================  ================================================================
+``registers,flag``                 unaccepted clamps (enable 0, ``in_valid`` 0), outputs of exactly
+                                   63 and -64, keep on reads and on writes of 0, clear by 2 and by
+                                   0xFFFFFFFF, the lag (served at ``n+4`` reads 1, at ``n+3`` reads
+                                   0), set and clear on one edge and one edge apart
+``filter,flag_lanes``              each lane 0 to 17 clamped alone at each rail by the least margin
+``reset_handshake,flag_resets``    each reset alone in mid-traffic with the flag set, and an access
+                                   right after it
+``enable,r17``                     clamps accepted at ``A`` and ``A+1`` under core resets of one and
+                                   two low edges, read at ``B+2`` and ``B+4``, eight cases
+``reg_reset,r20``                  a write of 1 cut off in three phases of its handshake, with a
+                                   clamp before it is served again
+``warmup,survivor13``              levels that depend on the previous symbol, six core resets with
+                                   stale history, the first accepted cycle at frame cycle 3, 4 or 5
+                                   modulo 16
+=================================  ================================================================
 
 All twelve entries pass at RTL in the sign-off's bench at both levels, and
 under the four-state simulator. The run ``warmup,survivor13`` fails on the
@@ -309,8 +309,8 @@ The run took 134 minutes and ended:
    SIGNED OFF: both levels passed, and every own check
 
 ``signoff run --release`` then passed at each level on the same build
-(``tile-29``, ``top-42``; ``runs/release_mlse_tile.txt``,
-``runs/release_nebo_mlse.txt``):
+(``tile-29``, ``top-42``; ``runs/release_mlse_tile_1_3.txt``,
+``runs/release_nebo_mlse_1_3.txt``):
 
 .. code-block:: text
 
@@ -325,7 +325,7 @@ top's GDS holding the tile's layout in all six copies.
 The top's whole run counts ``frozen`` among its 30 passed checks, against
 release 1.2's routed top of the same build. Its record check compared every
 figure with ``runs/signoff.csv`` and passed (18 of 18). The reports are
-``runs/signoff_mlse_tile.txt`` and ``runs/signoff_nebo_mlse.txt``, and
+``runs/signoff_mlse_tile_1_3.txt`` and ``runs/signoff_nebo_mlse_1_3.txt``, and
 release 1.2's are kept as ``runs/*_1_2.txt``.
 
 Before and after

@@ -70,3 +70,7 @@ tile-28,mlse_tile,a804ee9,whole sign-off passed in make signoff from a clean che
 top-41,nebo_mlse,a804ee9,whole sign-off passed in make signoff from a clean checkout of a804ee9 with frozen against release 1.2,63.0,0.0,4.1,0,0,92342,release_1_3.rst
 tile-29,mlse_tile,a804ee9,release run passed on the build of tile-28,71.9,0.0,3.3,0,0,9886,release_1_3.rst
 top-42,nebo_mlse,a804ee9,release run passed on the build of top-41,63.0,0.0,4.1,0,0,92342,release_1_3.rst
+tile-30,mlse_tile,fabafd1,whole sign-off passed in make signoff from a clean checkout of fabafd1 (release 1.2's tile under release 1.4's bench),71.9,0.0,3.3,0,0,9886,release_1_4.rst
+top-43,nebo_mlse,fabafd1,whole sign-off passed in make signoff from a clean checkout of fabafd1 (release 1.4) with frozen against release 1.3,63.0,0.0,4.2,0,0,92342,release_1_4.rst
+tile-31,mlse_tile,fabafd1,release run passed on the build of tile-30,71.9,0.0,3.3,0,0,9886,release_1_4.rst
+top-44,nebo_mlse,fabafd1,release run passed on the build of top-43,63.0,0.0,4.2,0,0,92342,release_1_4.rst

@@ -26,6 +26,6 @@ nebo_mlse,max_delays_ns,0.847
 nebo_mlse,period_ns,0.847
 nebo_mlse,power_mw,400.565
 nebo_mlse,setup_slack_ns,0.063041
-nebo_mlse,synth_cells,6440
-nebo_mlse,timed_endpoints,12370
-nebo_mlse,wire_length_um,64895.7
+nebo_mlse,synth_cells,6444
+nebo_mlse,timed_endpoints,12374
+nebo_mlse,wire_length_um,64983.2
