@@ -158,5 +158,7 @@ of ``fabafd1``, with an empty home, passed all 24 steps in 27 minutes.
    SIGNOFF PASS mlse_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS nebo_mlse: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-``make handoff`` on the main build wrote release 1.4's views, and the top's
+The top's DRC under ``--seed 2`` passed too, on a second draw of 221 of the die's
+1104 windows (``top-45``, 23 minutes). ``make handoff`` on the main build
+wrote release 1.4's views, and the top's
 netlist holds ``spare_g22_flop``.

@@ -74,3 +74,4 @@ tile-30,mlse_tile,fabafd1,whole sign-off passed in make signoff from a clean che
 top-43,nebo_mlse,fabafd1,whole sign-off passed in make signoff from a clean checkout of fabafd1 (release 1.4) with frozen against release 1.3,63.0,0.0,4.2,0,0,92342,release_1_4.rst
 tile-31,mlse_tile,fabafd1,release run passed on the build of tile-30,71.9,0.0,3.3,0,0,9886,release_1_4.rst
 top-44,nebo_mlse,fabafd1,release run passed on the build of top-43,63.0,0.0,4.2,0,0,92342,release_1_4.rst
+top-45,nebo_mlse,fabafd1,drc of release 1.4's top under --seed 2 passed on 221 windows (build of top-43),not timed,not timed,not timed,0,0,92342,release_1_4.rst
